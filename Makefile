@@ -31,10 +31,10 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
 
 flow-ci:
-	$(MAKE) -C flow ci-flow THREADS=$(THREADS)
+	$(MAKE) -C flow ci-flow NUM_THREADS=$(THREADS)
 
 early:
-	$(MAKE) -C flow early THREADS=$(THREADS)
+	$(MAKE) -C flow early NUM_THREADS=$(THREADS)
 
 reset-x:
 	bash tests/reset_x/run.sh
@@ -44,8 +44,7 @@ lanes:
 
 # Whole rebuild to GDS and every check; outside CI
 signoff:
-	$(MAKE) -C flow all THREADS=$(THREADS)
-	signoff run $(SIGNOFF_CONFIG)
+	THREADS=$(THREADS) bash scripts/signoff.sh
 
 clean:
 	rm -rf build/*

@@ -1,3 +1,5 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 FLOW_DIR := $(abspath .)
 ROOT := $(abspath ..)
 BUILD := $(ROOT)/build/flow
@@ -48,6 +50,8 @@ BUS_BAND_HEIGHT ?= 30
 SCAN_CHAINS ?= 16
 
 # ROUTING
+# The detailed router's result depends on its thread count, so it is pinned here; a rebuild repeats a run only at the same count.
+ROUTE_THREADS ?= 14
 # Signals up to M7; M8 and M9 carry only the power mesh. M1 stays inside the cells.
 MIN_ROUTING_LAYER ?= M2
 MAX_ROUTING_LAYER ?= M7
@@ -62,22 +66,22 @@ export FLOW_HOME PLATFORM_DIR NUM_THREADS RESULTS REPORTS LOGS CORE_UTILIZATION 
 
 SCRIPT_LIB := scripts/setup.tcl scripts/checks.tcl
 
-.PHONY: all cts image shares synth synth-timing floorplan place ci-flow check-floorplan early clean FORCE
-all: place
+.PHONY: all cts grt route final gds final-checks bus clocks image shares synth synth-timing floorplan place ci-flow check-floorplan early clean FORCE
+all: gds
 
 synth: $(RESULTS)/1_synth.v $(REPORTS)/cells_by_unit.txt
 floorplan: $(RESULTS)/2_3_pdn.odb $(REPORTS)/cells_by_unit.txt
 place: $(RESULTS)/3_place.odb $(REPORTS)/cells_by_unit.txt
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 # Unplaced timing by unit, to find long paths in the RTL before placement
 synth-timing: $(RESULTS)/1_synth.v
 	$(OPENROAD) scripts/synth_timing.tcl > $(LOGS)/synth_timing.log 2>&1 || { tail -20 $(LOGS)/synth_timing.log; exit 1; }
 	cat $(REPORTS)/synth_timing.txt
-
-# Clock tree trial on the placed database, outside CI; setup only, at SS
-cts: $(RESULTS)/3_place.odb
-	$(TIME) -o $(LOGS)/4_cts.time $(OPENROAD) scripts/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -20 $(LOGS)/4_cts.log; exit 1; }
-	cat $(REPORTS)/cts.txt
 
 # Placement picture (offscreen drawing, no display needed)
 image: $(RESULTS)/3_place.odb
@@ -96,6 +100,21 @@ shares: $(RESULTS)/3_place.odb
 
 check-floorplan: $(RESULTS)/3_place.odb $(RESULTS)/2_1_floorplan.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Own checks on the final database: outline, pins and chains, shares, the bus stage and the clock trees
+final-checks: $(RESULTS)/6_final.odb
+	PLACED_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log
+	SHARES_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_shares.tcl > $(LOGS)/shares_final.log 2>&1 || { tail -5 $(LOGS)/shares_final.log; exit 1; }
+	tail -3 $(LOGS)/shares_final.log
+	$(MAKE) --no-print-directory bus clocks
+
+bus: $(RESULTS)/6_final.odb
+	BUS_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_bus.tcl > $(LOGS)/bus.log 2>&1 || { tail -12 $(LOGS)/bus.log; exit 1; }
+	tail -1 $(LOGS)/bus.log
+
+clocks: $(RESULTS)/6_final.odb
+	CLOCKS_DB=$(RESULTS)/6_final.odb CLOCKS_PARASITICS=global_route $(OPENROAD) scripts/check_clocks.tcl > $(LOGS)/clocks.log 2>&1 || { tail -12 $(LOGS)/clocks.log; exit 1; }
+	tail -3 $(LOGS)/clocks.log
 
 early: $(RESULTS)/3_place.odb
 	cd $(ROOT) && signoff run signoff/dojran_qrd.toml --early $(RESULTS)/3_place.odb
@@ -155,3 +174,69 @@ $(STAMPS)/place.hash: FORCE $(PLACE_INPUTS)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 	$(TIME) -o $(LOGS)/3_place.time $(OPENROAD) scripts/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -20 $(LOGS)/3_place.log; exit 1; }
+
+SCAN_STITCH_INPUTS := $(RESULTS)/3_place.odb scripts/scan_stitch.tcl $(SCRIPT_LIB)
+$(STAMPS)/scan_stitch.hash: FORCE $(SCAN_STITCH_INPUTS)
+	$(call stamp,$(SCAN_STITCH_INPUTS),$(SCAN_CHAINS))
+
+$(RESULTS)/3_4_scan.odb: $(STAMPS)/scan_stitch.hash
+	$(TIME) -o $(LOGS)/3_4_scan.time $(OPENROAD) scripts/scan_stitch.tcl > $(LOGS)/3_4_scan.log 2>&1 || { tail -20 $(LOGS)/3_4_scan.log; exit 1; }
+
+# CLOCK TREE
+CTS_INPUTS := $(RESULTS)/3_4_scan.odb scripts/cts.tcl constraints/func.sdc scripts/corners.tcl $(SCRIPT_LIB)
+$(STAMPS)/cts.hash: FORCE $(CTS_INPUTS)
+	$(call stamp,$(CTS_INPUTS),)
+
+$(RESULTS)/4_2_repair.odb: $(STAMPS)/cts.hash
+	$(TIME) -o $(LOGS)/4_1_cts.time $(OPENROAD) scripts/cts.tcl > $(LOGS)/4_1_cts.log 2>&1 || { tail -20 $(LOGS)/4_1_cts.log; exit 1; }
+	cat $(REPORTS)/cts.txt
+
+CTS_SHIFT_INPUTS := $(RESULTS)/4_2_repair.odb scripts/cts_shift.tcl constraints/shift.sdc scripts/corners.tcl $(SCRIPT_LIB)
+$(STAMPS)/cts_shift.hash: FORCE $(CTS_SHIFT_INPUTS)
+	$(call stamp,$(CTS_SHIFT_INPUTS),)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts_shift.hash
+	$(TIME) -o $(LOGS)/4_3_shift.time $(OPENROAD) scripts/cts_shift.tcl > $(LOGS)/4_3_shift.log 2>&1 || { tail -20 $(LOGS)/4_3_shift.log; exit 1; }
+	cat $(REPORTS)/cts_shift.txt
+
+# ROUTING STAGES
+GRT_INPUTS := $(RESULTS)/4_cts.odb scripts/global_route.tcl constraints/func.sdc scripts/corners.tcl $(SCRIPT_LIB)
+$(STAMPS)/grt.hash: FORCE $(GRT_INPUTS)
+	$(call stamp,$(GRT_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash
+	$(TIME) -o $(LOGS)/5_1_grt.time $(OPENROAD) scripts/global_route.tcl > $(LOGS)/5_1_grt.log 2>&1 || { tail -20 $(LOGS)/5_1_grt.log; exit 1; }
+	cat $(REPORTS)/global_route.txt
+
+DRT_INPUTS := $(RESULTS)/5_1_grt.odb scripts/detail_route.tcl $(SCRIPT_LIB)
+$(STAMPS)/drt.hash: FORCE $(DRT_INPUTS)
+	$(call stamp,$(DRT_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_THREADS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/drt.hash
+	$(TIME) -o $(LOGS)/5_2_route.time openroad -exit -no_init -threads $(ROUTE_THREADS) scripts/detail_route.tcl > $(LOGS)/5_2_route.log 2>&1 || { tail -20 $(LOGS)/5_2_route.log; exit 1; }
+
+FINAL_INPUTS := $(RESULTS)/5_route.odb scripts/final.tcl $(SCRIPT_LIB)
+$(STAMPS)/final.hash: FORCE $(FINAL_INPUTS)
+	$(call stamp,$(FINAL_INPUTS),)
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.hash
+	$(TIME) -o $(LOGS)/6_final.time $(OPENROAD) scripts/final.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }
+
+# GDS
+# KLayout streams the DEF with the cells' GDS. The SRAM abstract has no layout, so it stays an empty cell.
+OBJECTS := $(RUN)/objects
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+PYTHON_EXE ?= python3
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	mkdir -p $(OBJECTS)
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(OBJECTS)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(OBJECTS)/klayout.lyt --lef-files $(OBJECTS)/klayout_tech.lef $(CELL_LEFS) --reference-dir $(RESULTS)
+	GDS_ALLOW_EMPTY='fakeram.*' $(TIME) -o $(LOGS)/6_gds.time klayout -zz -rd design_name=dojran_qrd \
+		-rd in_def=$(RESULTS)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.tmp \
+		-rd tech_file=$(OBJECTS)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 \
+		|| { tail -20 $(LOGS)/6_gds.log; exit 1; }
+	mv $@.tmp $@

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Rebuilds the block to GDS, then runs the project's own checks and the full sign-off.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+mkdir -p build/signoff_steps
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" >"build/signoff_steps/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    tail -n 3 "build/signoff_steps/$name.log"
+    echo "--- $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -n 30 "build/signoff_steps/$name.log"
+    echo "--- $name: FAIL"
+  fi
+}
+
+# The layout must exist before anything else can be judged.
+step flow make -C flow all NUM_THREADS="$threads"
+if ((failed)); then
+  echo "flow failed, nothing to sign off"
+  exit 1
+fi
+
+# OWN CHECKS
+step final_checks make -C flow final-checks NUM_THREADS="$threads"
+step scan_shift bash tests/scan_shift/run.sh
+step reset_x bash tests/reset_x/run.sh
+
+# SIGN-OFF
+step signoff signoff run signoff/dojran_qrd.toml -j "$threads"
+grep -E "^SIGNOFF" build/signoff_steps/signoff.log || true
+
+echo
+if ((failed)); then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
