@@ -111,10 +111,13 @@ final-checks: $(RESULTS)/6_final.odb
 bus: $(RESULTS)/6_final.odb
 	BUS_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_bus.tcl > $(LOGS)/bus.log 2>&1 || { tail -12 $(LOGS)/bus.log; exit 1; }
 	tail -1 $(LOGS)/bus.log
+	! BUS_SELF_TEST=1 BUS_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_bus.tcl > $(LOGS)/bus_self_test.log 2>&1
+	grep -q "^BUS FAIL: 2 of 513" $(LOGS)/bus_self_test.log && echo "bus self test: two swapped bits caught"
 
 clocks: $(RESULTS)/6_final.odb
-	CLOCKS_DB=$(RESULTS)/6_final.odb CLOCKS_PARASITICS=global_route $(OPENROAD) scripts/check_clocks.tcl > $(LOGS)/clocks.log 2>&1 || { tail -12 $(LOGS)/clocks.log; exit 1; }
-	tail -3 $(LOGS)/clocks.log
+	CLOCKS_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_clocks.tcl > $(LOGS)/clocks.log 2>&1 || { grep CLOCKS $(LOGS)/clocks.log; exit 1; }
+	grep CLOCKS $(LOGS)/clocks.log
+	CLOCKS_DB=$(RESULTS)/6_final.odb CLOCKS_TEST_DIR=$(RUN)/clocks_self_test bash ../tests/clocks/run_self_test.sh | tail -1
 
 early: $(RESULTS)/3_place.odb
 	cd $(ROOT) && signoff run signoff/dojran_qrd.toml --early $(RESULTS)/3_place.odb

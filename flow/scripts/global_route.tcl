@@ -1,0 +1,83 @@
+source $::env(FLOW_DIR)/scripts/setup.tcl
+source $::env(FLOW_DIR)/scripts/corners.tcl
+read_db $results/4_cts.odb
+read_corner_libraries
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_DIR)/constraints/func.sdc
+set_flow_dont_use
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_parasitics
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set report [open $reports/global_route.txt w]
+proc report_slack {report label} {
+  foreach corner {slow fast} {
+    foreach check {max min} {
+      set name [expr {$check eq "max" ? "setup" : "hold"}]
+      puts $report [format "%s_%s_%s_ps %.1f" $name $corner $label [worst_slack -$check -corner $corner]]
+    }
+  }
+  puts $report [format "setup_tns_%s_ps %.1f" $label [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+}
+estimate_parasitics -placement
+report_slack $report placement
+
+# HOLD BUFFERS FROM THE CLOCK TREE STAGE
+# Repair names them hold<N>, inside the hierarchy of the net that it split. One counts for an SRAM
+# when its output reaches an SRAM pin through hold buffers only.
+proc hold_buffer {inst} {
+  return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
+}
+set hold_buffers 0
+set sram_hold_buffers 0
+foreach inst [$block getInsts] {
+  if {![hold_buffer $inst]} continue
+  incr hold_buffers
+  set net [[$inst getFirstOutput] getNet]
+  set visited [dict create]
+  set found 0
+  while {$net ne "NULL" && !$found && ![dict exists $visited $net]} {
+    dict set visited $net 1
+    set next "NULL"
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      set sink_inst [$sink getInst]
+      if {[[$sink_inst getMaster] getName] eq "fakeram7_64x256"} {
+        set found 1
+      } elseif {[hold_buffer $sink_inst] && $next eq "NULL"} {
+        set next [[$sink_inst getFirstOutput] getNet]
+      }
+    }
+    set net $next
+  }
+  incr sram_hold_buffers $found
+}
+puts $report "hold_buffers_after_cts $hold_buffers"
+puts $report "hold_buffers_on_sram_inputs $sram_hold_buffers"
+
+# GLOBAL ROUTE
+# Signals take M2 to M7 at the platform's 25 % capacity reduction; clocks start at M4.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack $report global_route
+
+# INCREMENTAL REPAIR
+# Bounded like the earlier stages, setup first and then hold at both corners.
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 78 -max_iterations 800 -verbose
+repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -max_utilization 80 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_slack $report repaired
+puts $report "cells_added [expr {[llength [$block getInsts]] - $cells_before}]"
+close $report
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 > $reports/grt_setup.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end >> $reports/grt_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -format end > $reports/grt_hold.rpt
+write_stage 5_1_grt
