@@ -8,8 +8,8 @@ the reason for none) and the test or run that covers it. The status says
 what was run, on which commit, and a row stays open until its test passes
 on the design as it stands. Bench results are from `signoff run --only
 lock,design,bench` on commit 04aa52d (all 12 runs pass), the lane figures
-from tests/lanes/run_lanes.sh on the same commit, and placement from run
-place3 (runs/place3_lanes3.rst).
+from tests/lanes/run_lanes.sh on the same commit, placement from run
+place4 and the clock tree and routing from run route1 (runs/).
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +107,11 @@ place3 (runs/place3_lanes3.rst).
        stall locally.
      - stall latency in the bench's random-ready run; placed timing of the
        stall and enable paths (runs/)
-     - open: the stall latency passes in bench run ready, and setup at
-       placement is met (+2.6 ps, place3) with ideal clocks; the enable
-       paths are to be judged again after the clock tree
+     - open: the stall latency passes in bench run ready; after the clock
+       tree (run route1) the clock-gating checks of the output packer's
+       and unpacker's gates miss by up to 57 ps at SS, since each gate's
+       clock pin is reached a gate and a local tree ahead of the flops
+       that compute its enable
    * - R10
      - The cells limit of 102,000 lets a synthesized netlist of 153,000
        logic cells pass.
@@ -117,8 +119,9 @@ place3 (runs/place3_lanes3.rst).
      - None to the limit, which is a ceiling. The placed count is held to
        about 51,000 by LANES and reported by the project's own count.
      - placed cell count in the README table
-     - open: 122,362 placed cells in place3, 2.4 times the plan's 51,000
-       and above the ceiling; no LANES within 3 to 5 reaches it
+     - open: 121,752 placed cells in place4 and route1 before the clock
+       tree, 2.4 times the plan's 51,000 and above the ceiling; no LANES
+       within 3 to 5 reaches it, and ``make -C flow size`` fails on it
    * - R11
      - The outline was sized for 51k cells while the regional split
        assumed 58k; the bus stage needs about 1,500 cells, not 1,000.
@@ -135,9 +138,13 @@ place3 (runs/place3_lanes3.rst).
        in the pin channels.
      - FF hold after clock tree synthesis with the hold-buffer count
        (runs/)
-     - open: the first clock tree (runs/cts1_lanes3.rst) clocks the SRAMs
-       about 300 ps early and leaves hold at -194.3 ps at SS, unrepaired;
-       no FF corner or hold-buffer count yet
+     - open: in run route1 (runs/route1_lanes3.rst) the SRAM clock pins
+       hang on the ungated trunk at the clock gates' level (latency 336 to
+       432 ps at SS against 378 to 505 ps for the flops, placement
+       estimate), and hold repair at SS and FF put 338 of its
+       7,387 buffers ahead of SRAM inputs; FF hold is +3.0 ps after
+       global-route repair, and sign-off timing on the routed layout
+       decides the row
    * - R13
      - The threshold took 100 to 200 cycles after a sub-interval, so 4 to
        22 pairs were decided with a timing-dependent threshold.

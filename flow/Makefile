@@ -66,7 +66,7 @@ export FLOW_HOME PLATFORM_DIR NUM_THREADS RESULTS REPORTS LOGS CORE_UTILIZATION 
 
 SCRIPT_LIB := scripts/setup.tcl scripts/checks.tcl
 
-.PHONY: all cts grt route final gds final-checks bus clocks image shares synth synth-timing floorplan place ci-flow check-floorplan early clean FORCE
+.PHONY: image-final all cts grt route final gds final-checks floorplan-final shares-final size bus clocks image shares synth synth-timing floorplan place ci-flow check-floorplan early clean FORCE
 all: gds
 
 synth: $(RESULTS)/1_synth.v $(REPORTS)/cells_by_unit.txt
@@ -89,6 +89,13 @@ image: $(RESULTS)/3_place.odb
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
 	test -s $(REPORTS)/place.png
 
+image-final: $(RESULTS)/6_final.odb $(RESULTS)/5_1_grt.odb
+	IMAGE_ROUTING=1 IMAGE_DB=$(RESULTS)/6_final.odb IMAGE_PNG=$(REPORTS)/final.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(LOGS)/layout_image_final.log 2>&1
+	IMAGE_HEATMAP=1 IMAGE_DB=$(RESULTS)/5_1_grt.odb IMAGE_PNG=$(REPORTS)/congestion.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(LOGS)/layout_image_congestion.log 2>&1
+	test -s $(REPORTS)/final.png && test -s $(REPORTS)/congestion.png
+
 ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory shares
@@ -101,12 +108,19 @@ shares: $(RESULTS)/3_place.odb
 check-floorplan: $(RESULTS)/3_place.odb $(RESULTS)/2_1_floorplan.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# Own checks on the final database: outline, pins and chains, shares, the bus stage and the clock trees
-final-checks: $(RESULTS)/6_final.odb
+# Own checks on the final database: outline, pins and chains, shares, size, the bus stage and the clock trees
+final-checks: floorplan-final shares-final size bus clocks
+
+floorplan-final: $(RESULTS)/6_final.odb
 	PLACED_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log
+
+shares-final: $(RESULTS)/6_final.odb
 	SHARES_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_shares.tcl > $(LOGS)/shares_final.log 2>&1 || { tail -5 $(LOGS)/shares_final.log; exit 1; }
 	tail -3 $(LOGS)/shares_final.log
-	$(MAKE) --no-print-directory bus clocks
+
+size: $(RESULTS)/6_final.odb
+	SIZE_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_size.tcl > $(LOGS)/size.log 2>&1 || { grep -v "^\[" $(LOGS)/size.log | tail -7; exit 1; }
+	grep -v "^\[" $(LOGS)/size.log | tail -7
 
 bus: $(RESULTS)/6_final.odb
 	BUS_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_bus.tcl > $(LOGS)/bus.log 2>&1 || { tail -12 $(LOGS)/bus.log; exit 1; }

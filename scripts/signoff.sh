@@ -33,8 +33,11 @@ if ((failed)); then
 fi
 
 # OWN CHECKS
-step final_checks make -C flow final-checks NUM_THREADS="$threads"
+for check in floorplan-final shares-final size bus clocks; do
+  step "$check" make -C flow "$check" NUM_THREADS="$threads"
+done
 step scan_shift bash tests/scan_shift/run.sh
+step scan_shift_self_test bash tests/scan_shift/run.sh --self-test
 step reset_x bash tests/reset_x/run.sh
 
 # SIGN-OFF

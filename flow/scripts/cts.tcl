@@ -127,35 +127,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# HOLD BUFFERS ON SRAM INPUTS
-# A hold buffer counts for an SRAM when its output net reaches an SRAM pin through hold buffers only.
-set sram_hold_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} continue
-  set net [[$inst getFirstOutput] getNet]
-  set visited [dict create]
-  set found 0
-  while {$net ne "NULL" && !$found && ![dict exists $visited $net]} {
-    dict set visited $net 1
-    set next "NULL"
-    foreach sink [$net getITerms] {
-      if {![$sink isInputSignal]} continue
-      set sink_inst [$sink getInst]
-      if {[[$sink_inst getMaster] getName] eq "fakeram7_64x256"} {
-        set found 1
-      } elseif {[string match hold* [$sink_inst getName]] && $next eq "NULL"} {
-        set next [[$sink_inst getFirstOutput] getNet]
-      }
-    }
-    set net $next
-  }
-  incr sram_hold_buffers $found
-}
-
 # FINAL FIGURES, FUNCTION
 report_slack $report final
 puts $report "hold_buffers_function $function_hold_buffers"
-puts $report "hold_buffers_on_sram_inputs $sram_hold_buffers"
 puts $report "cells_added [expr {[llength [$block getInsts]] - $cells_before}]"
 close $report
 report_clock_skew > $reports/cts_skew.rpt

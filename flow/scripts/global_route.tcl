@@ -55,6 +55,21 @@ foreach inst [$block getInsts] {
 puts $report "hold_buffers_after_cts $hold_buffers"
 puts $report "hold_buffers_on_sram_inputs $sram_hold_buffers"
 
+# SCAN ENABLE TREE
+# Function mode holds scan_en at 0 by case analysis, so no repair so far has buffered its 16,000
+# loads. It is freed for one electrical repair, which builds its buffer tree.
+unset_case_analysis [get_ports scan_en]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+set fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+puts $report "scan_en_port_fanout $fanout"
+if {$fanout > 64} {
+  flow_fail "scan_en still drives $fanout pins from its port"
+}
+estimate_parasitics -placement
+
 # GLOBAL ROUTE
 # Signals take M2 to M7 at the platform's 25 % capacity reduction; clocks start at M4.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25

@@ -8,12 +8,23 @@ proc draw_layout {} {
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  if {![info exists ::env(IMAGE_ROUTING)] || !$::env(IMAGE_ROUTING)} {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+  }
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+
+  # CONGESTION MAP
+  # RUDY is estimated from the nets' bounding boxes, so it needs no global route in this session.
+  if {[info exists ::env(IMAGE_HEATMAP)] && $::env(IMAGE_HEATMAP)} {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+    save_image -width 1000 $::env(IMAGE_PNG)
+    return
+  }
 
   # UNIT COLOURS
   set group 0

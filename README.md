@@ -59,46 +59,61 @@ estimates.
 
 ## Status
 
+The RTL is frozen at commit 04aa52d, whose RTL every run since place4
+has built (declared in runs/route1_lanes3.rst). From here an RTL change
+needs a reason from a report, a review finding or a failing test.
+
 What stands now:
 
 - Specification, interface and design review in `doc/`, the reference
   model with its checks, and the generated test cases.
 - The whole RTL at full size, LANES = 3, and the self-checking testbench
   with 12 runs, which all pass. Coverage passes (lines 100 %, branches
-  99.0 %).
-- The flow through placement: synthesis with hierarchy kept, scan flop
-  swap (16 chains planned), a floorplan derived from the data flow, the
-  power grid, and placement with bounded timing repair. CI runs it, with
-  the floorplan check, the shares check and `signoff run --early` on the
-  placed database.
+  99.0 %), and coverage and the mutants run in CI.
+- The flow to GDS (run route1): synthesis with hierarchy kept, scan flop
+  swap, a floorplan derived from the data flow, the power grid, placement
+  with bounded timing repair, 16 scan chains stitched by placement and
+  gated clock, clock trees with the SRAMs on the register tree and latency
+  balancing, hold repair at FF in both modes, the scan enable's buffer
+  tree, global and detailed routing, fill and the GDS. CI runs the flow
+  through placement with the floorplan and shares checks and `signoff run
+  --early`.
 
 Open, each with its figure above or in `runs/`:
 
-- Setup timing after the clock tree. Setup is met at placement with ideal
-  clocks (+7.0 ps in run place4). A first clock tree (run cts1, outside
-  CI) clocks the SRAMs about 300 ps before the deepest flops and leaves
-  -77.6 ps of setup and -194.3 ps of hold at SS.
-- Size. The placed count, 121,752, is 2.4 times the planned 51,000 cells
-  and above the specification's ceiling of 102,000. Most of it is in the
-  lanes' multipliers, the sequencer's held operands and the coefficient
-  unit. LANES = 3 is the nearest the sizing rule allows.
+- Size. The placed count is 2.4 times the planned 51,000 cells and above
+  the specification's ceiling of 102,000, and the clock tree and hold
+  repair add some 11,000 cells more. Most of it is in the lanes'
+  multipliers, the sequencer's held operands and the coefficient unit.
+  LANES = 3 is the nearest the sizing rule allows.
+- Setup after the tree. The clock-gating checks of the output packer's and
+  unpacker's gates and the s_axis_tready and m_axis_tvalid outputs miss
+  by up to 57 ps at SS: each gate's clock pin is reached a gate and a
+  local tree ahead of the flops that compute its enable. The fix is in
+  the RTL (enables a cycle earlier) or in the tree (gates cloned to their
+  flops).
+- Shift mode. The clock mux puts the APB bridge behind a delayed copy of
+  core_clk plus its own tree, 100 to 300 ps after the core flops. Hold
+  buffers for that skew conflict with the 889 ps bound on the same paths
+  as clock crossings in function mode, and global-route repair took some
+  of them out again.
+- Clock-pin slew at the reset synchronizers' flops (about 145 ps against
+  60 ps), which sit on a long wire behind the trunk's delay buffers.
 - Mutants: 25 of 30 over all modules against a bar of 26. The five
   survivors and the reason each is unseen at the ports stand in
   `signoff/pending`.
 - LANES = 5 misses its exact rate in the lane-count check (28.363 lane
   cycles per exact against 25.6); it is listed in `tests/lanes/misses.txt`.
-- Not built yet: scan chain stitching and the shift simulation, a clock
-  tree that meets timing, routing, GDS, IR drop, hold, the SLVT and gated-flop shares of a
-  final netlist (they are measured on the placed one), and a full
-  `signoff run`. The RTL is not frozen.
 - The bus stage's flops are placed at the east edge, next to fft_out, so
-  fft_in crosses the whole width. It meets timing at placement, but the
-  plan puts these flops mid-width.
+  fft_in crosses the whole width. The plan puts these flops mid-width.
 - The carry-save reducer is written out three times (qrd_cmul,
   qrd_givens_coef, qrd_isqrt) with different widths and row counts.
 - CI takes 90 minutes against an aim of 20, most of it in
   synthesis and timing-driven placement.
 
+The block is one flat level with no hardened partition, so timing across
+a hierarchy of levels does not apply: `signoff` times the whole layout
+flat, as one level.
 
 ## Running the checks
 
@@ -115,8 +130,25 @@ took 90 minutes on 8 threads, most of it synthesis and timing-driven
 placement. Listed misses stand in `signoff/pending` (mutants) and
 `tests/lanes/misses.txt` (LANES = 5); either check fails if a listed item
 starts to pass or an unlisted one fails.
-`make signoff` rebuilds the block and runs the whole sign-off; it takes
-hours and runs outside CI.
+`make signoff` runs outside CI. It rebuilds the block from a clean
+checkout to GDS (`make -C flow all`: synthesis, floorplan, scan swap,
+power grid, placement, chain stitching, clock trees with repair, global
+and detailed routing, fill, GDS), then the project's own checks of the
+final database and netlist, and last the full `signoff run`:
+
+| own check | what it holds | seen to fail |
+|---|---|---|
+| `make -C flow floorplan-final` | outline, aspect, macro places, pin sides and layers, 16 balanced chains | with CORE_ASPECT=1.2 against the 1.39:1 core |
+| `make -C flow shares-final` | SLVT at most 28 % of cells, at least 85 % of flops behind clock gates | with its bounds moved past the figures |
+| `make -C flow size` | placed cells within the ceiling of 102,000, utilization, outline | on every database so far (a listed miss) |
+| `make -C flow bus` | each of the 513 bus bits passes through exactly one flop | with two D inputs swapped in memory |
+| `make -C flow clocks` | clock-pin slew, latency, port-register spread per clock | with the slew limit set to 1 ps |
+| `tests/scan_shift/run.sh` | a shift simulation through all 16 chains of the final netlist | `--self-test`, one chain link broken |
+| `tests/reset_x/run.sh` | no control output unknown after reset, four-state, in Icarus | on a copy of the RTL whose out_valid keeps its value in reset and whose m_axis_tvalid is not gated (m_axis_tvalid x) |
+
+Detailed routing runs at 14 threads (`ROUTE_THREADS`), the other stages
+at 8; a rebuild repeats a run's figures only at the same counts. The
+whole rebuild took about three hours in run route1.
 
 Required tools, used where the machine installs them: `signoff` (the
 project's sign-off command; only its SIGNOFF PASS signs the block off),
