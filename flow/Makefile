@@ -129,9 +129,9 @@ bus: $(RESULTS)/6_final.odb
 	grep -q "^BUS FAIL: 2 of 513" $(LOGS)/bus_self_test.log && echo "bus self test: two swapped bits caught"
 
 clocks: $(RESULTS)/6_final.odb
+	CLOCKS_DB=$(RESULTS)/6_final.odb CLOCKS_TEST_DIR=$(RUN)/clocks_self_test bash ../tests/clocks/run_self_test.sh | tail -1
 	CLOCKS_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_clocks.tcl > $(LOGS)/clocks.log 2>&1 || { grep CLOCKS $(LOGS)/clocks.log; exit 1; }
 	grep CLOCKS $(LOGS)/clocks.log
-	CLOCKS_DB=$(RESULTS)/6_final.odb CLOCKS_TEST_DIR=$(RUN)/clocks_self_test bash ../tests/clocks/run_self_test.sh | tail -1
 
 early: $(RESULTS)/3_place.odb
 	cd $(ROOT) && signoff run signoff/dojran_qrd.toml --early $(RESULTS)/3_place.odb
@@ -253,7 +253,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(OBJECTS)/klayout.lyt --lef-files $(OBJECTS)/klayout_tech.lef $(CELL_LEFS) --reference-dir $(RESULTS)
 	GDS_ALLOW_EMPTY='fakeram.*' $(TIME) -o $(LOGS)/6_gds.time klayout -zz -rd design_name=dojran_qrd \
-		-rd in_def=$(RESULTS)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.tmp \
+		-rd in_def=$(RESULTS)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(RESULTS)/6_final.tmp.gds \
 		-rd tech_file=$(OBJECTS)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 \
 		|| { tail -20 $(LOGS)/6_gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(RESULTS)/6_final.tmp.gds $@

@@ -65,3 +65,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after synthesis and the chains are stitched by placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB bridge starts a transfer on psel alone and ends it with pready, so penable carries nothing that it needs; the port stays for the bus's signal set"

@@ -3,7 +3,8 @@ read_db $results/5_route.odb
 set block [ord::get_db_block]
 
 # FILL
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Each threshold flavour has its own implant, so both flavours of filler and decap are offered.
+filler_placement [concat {*}[lmap flavour {L SL} {list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour DECAPx1_ASAP7_75t_$flavour DECAPx2_ASAP7_75t_$flavour DECAPx4_ASAP7_75t_$flavour DECAPx6_ASAP7_75t_$flavour DECAPx10_ASAP7_75t_$flavour}]]
 global_connect
 check_placement -verbose
 
