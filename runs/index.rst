@@ -95,3 +95,14 @@ reports; a dash means the stage was not reached.
      - -194.3 (SS)
      - -
      - cts1_lanes3.rst
+   * - route1
+     - 85ac1bd
+     - 3
+     - routed GDS, signoff by group
+     - 132,656 placed
+     - 18,700
+     - -46.8
+     - -3.36
+     - -6.9 (FF, function); -369 (SS, shift)
+     - 0
+     - route1_lanes3.rst

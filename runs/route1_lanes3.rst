@@ -9,6 +9,13 @@ repair, global route with incremental repair, detailed route at 14
 threads, fill and the GDS. The flow scripts are those of the commit that
 records this run; the RTL is that of commit 04aa52d.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 04aa52d, the RTL that this run and place4
+built. Later RTL changes need a reason from a report, a review finding or
+a failing test, and are recorded with it.
+
 Scan chains
 -----------
 
@@ -143,3 +150,121 @@ usage from 2.5 % (M7) to 42.4 % (M2).
 
 Stage times at 8 threads: scan stitching 8 s, tree and function repair
 527 s, shift repair 158 s, global route with repair 1,974 s (4.7 GB).
+
+Detailed route, fill and GDS
+----------------------------
+
+The router (14 threads, 6,230 s, 47.9 GB peak resident on a 47 GB
+machine; a 16 GB swap file was added during the run as a guard) reached zero violations after 12 iterations: 43,611 after the first
+pass, 6,194, 4,584, 123, then 15 down to 0. Most of the early ones were
+end-of-line keep-out and spacing on M2 and M3. The routed wire is
+1,167,057 um with 1,476,918 vias. Fill took 169,306 filler and decap
+cells in both threshold flavours (the first try offered the LVT ones
+only, and the placer found no filler for the SLVT implant rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (6_final.odb)
+     - value
+   * - placed cells, without taps, fill and decap
+     - 132,656 (121,752 at placement)
+   * - cell area, utilization
+     - 18,700 um^2, 58.4 %
+   * - SLVT cells
+     - 3,285 (2.48 %)
+   * - flops behind clock gates
+     - 15,921 of 16,003 (99.49 %)
+   * - bus bits through exactly one flop
+     - 513 of 513
+   * - GDS
+     - 205 MB, the SRAMs as empty cells
+
+.. image:: img/route1.png
+   :width: 600
+
+Routed layout, with the same unit colours as place4.
+
+.. image:: img/route1_congestion.png
+   :width: 600
+
+Estimated congestion (RUDY) of the global-route database. The band at
+mid-height is the 512-bit bus between fft_in on the west edge and the bus
+stage by fft_out on the east edge; the SRAMs read as full because their
+obstructions count.
+
+Sign-off by group
+-----------------
+
+``signoff run signoff/dojran_qrd.toml --only GROUP`` ran once per group
+on this database, each with its own ``--out``, side by side (timing at 4
+threads, the others at 2 or 3). The sources' checks (lock, design,
+bench, coverage, mutants, size) ran in one more such run during detailed
+routing. Every figure here is from those runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, size
+     - pass (bench 16 of 16 items; coverage 3 of 3)
+   * - mutants
+     - open, listed: 25 of 30 over all modules, control 17 of 20
+   * - gatesim
+     - pass, 24 of 24 (every run on the synthesized and the final netlist)
+   * - goals
+     - pass, 52.52 M pairs/s against 51.0
+   * - equiv
+     - pass, with scan_en and scan_mode at 0
+   * - rtl
+     - fail: 251 of 16,325 registers' next states differ from the RTL, 10
+       undecided (carry-save words of the coefficient unit, the
+       sequencer's pair operands and sum rows)
+   * - structure
+     - fail on apb_penable, unread by design; passes with it listed
+       (7 of 7, in a rerun of this check alone)
+   * - crossings
+     - pass, 9 of 9
+   * - placement, grid, macros, power
+     - pass
+   * - lvs
+     - pass; the SRAMs are black boxes and the kit has no LVS deck, so
+       metal was traced to the cells' pins
+   * - corners, parasitics
+     - pass
+   * - slack
+     - fail: setup -46.8 ps at SS (198 endpoints, -3.36 ns); hold
+       function -6.9 ps at FF (16), -0.4 ps at TT (1); hold shift
+       -369 ps at SS, -276 ps at TT, -228 ps at FF (37 to 53)
+   * - electrical
+     - fail: slew on 166 pins at SS, up to 1.1 ns, behind tie cells that
+       drive over 100 buffers each; 13 ports without a buffer
+   * - record
+     - error: runs/signoff.csv has no row, since no whole run with
+       ``--record`` was made
+
+Own checks on the final database and netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make -C flow floorplan-final``
+     - pass (outline, macros, pin sides and layers, 16 chains of 999 to 1,000)
+   * - ``make -C flow shares-final``
+     - pass: SLVT 2.48 %, 99.49 % of flops gated
+   * - ``make -C flow size``
+     - fail: 132,656 placed cells against 102,000
+   * - ``make -C flow bus``
+     - pass, 513 of 513 bits; its self test caught the two swapped bits
+   * - ``make -C flow clocks``
+     - fail: core_clk pin slew 149.1 ps (17 pins over 60 ps) and the core
+       reset synchronizer 81.7 ps from the mean arrival; apb_clk pin slew
+       98.4 ps (1 pin)
+   * - ``tests/scan_shift/run.sh`` on 6_final.v
+     - pass: 1,200 bits through each of the 16 chains
+   * - ``tests/reset_x/run.sh``
+     - pass on the RTL; fails, as it must, on a copy whose out_valid keeps
+       its value in reset (m_axis_tvalid x)

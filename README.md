@@ -11,9 +11,9 @@ matrices arrive on a 128-bit AXI4-Stream, results leave on another, APB
 carries configuration and statistics, and a 512-bit bus passes through one
 flop stage.
 
-<img src="runs/img/place4.png" width="560" alt="Placed dojran_qrd, run place4: lanes green, coefficient unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage dark green, output packer dark magenta, registers blue; SRAMs along the north and south edges">
+<img src="runs/img/route1.png" width="560" alt="Routed dojran_qrd, run route1: lanes green, coefficient unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage dark green, output packer dark magenta, registers blue; SRAMs along the north and south edges">
 
-Placed layout of run place4 (commit 89a098c): lanes green, coefficient
+Routed layout of run route1 (commit 85ac1bd): lanes green, coefficient
 unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage dark
 green, output packer dark magenta, registers blue. The input and working
 buffers sit on the north edge, the output buffer on the south.
@@ -24,38 +24,41 @@ that decided something are recorded in `runs/`.
 
 ## Targets and results
 
-The block is **not signed off**. It has been taken through placement and
-a first clock tree trial; no routing or GDS exists yet, so no figure below comes from
-`signoff run` on a routed layout. Each figure names its run and commit.
+The block is **not signed off**. Run route1 took the frozen RTL to a
+routed GDS, and `signoff` judged it group by group (`signoff run --only
+GROUP`, each group with its own `--out`, on the same database); the
+misses stand in `signoff/pending` with their figures. Each figure below
+names its run and commit.
 
 | target | measured | run, commit |
 |---|---|---|
 | throughput at least 51.0 M pairs/s | 52.52 M pairs/s | bench workload, 04aa52d |
 | bit exact with output ready low on a quarter of cycles | bit exact, 52.37 M pairs/s | bench ready, 04aa52d |
-| core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | setup WNS +7.0 ps, TNS 0, at placement with ideal clocks | place4, 89a098c |
-| placed WNS within 5 % of the period (-45 ps) | met: +7.0 ps | place4, 89a098c |
-| hold 8 ps at FF | not run at FF; -194.3 ps at SS after a first tree, unrepaired | cts1, 89a098c |
-| about 51,000 placed cells (ceiling 102,000) | **missed**: 121,752 placed (122,984 synthesized) | place4, 89a098c |
+| core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | **missed**: setup -46.8 ps at SS, 198 of 34,160 endpoints, -3.36 ns in all | signoff timing on route1, 85ac1bd |
+| placed WNS within 5 % of the period (-45 ps) | met at placement: +7.0 ps with ideal clocks | place4, 89a098c |
+| hold 8 ps at FF, every mode | **missed**: function -6.9 ps at FF (16 endpoints, SRAM write data), -0.4 ps at TT (1); shift -369 ps at SS (37 endpoints, into the APB bridge) | signoff timing on route1, 85ac1bd |
+| about 51,000 placed cells (ceiling 102,000) | **missed**: 132,656 placed in the final layout, 121,752 before the clock tree (122,984 synthesized) | route1, 85ac1bd |
 | LANES within 3 to 5, nearest 51,000 cells | 3 | syn1, 9f243a7 |
-| outline 1.4:1, 53 % starting utilization | die 277.1 x 200.9 um, core 1.39:1, 53.0 % at floorplan, 55.7 % placed | place4, 89a098c |
-| pin sides, macro orientation, signal layers M2 to M7, M8 and M9 power | floorplan check passes | place4, 89a098c |
-| SLVT at most 28 % of cells | 2 of 121,752 cells at placement, `make -C flow shares` | place4, 89a098c |
-| full scan, 16 balanced chains | 15,993 scan flops in 16 planned chains of 999 to 1,000; not stitched yet | place4, 89a098c |
-| at least 85 % of flops behind clock gates | 99.5 % (15,921 of 16,003 flops), `make -C flow shares` on the placed database | place4, 89a098c |
-| static IR drop at most 3 % | not run | - |
+| outline 1.4:1, 53 % starting utilization | die 277.1 x 200.9 um, core 1.39:1, 53.0 % at floorplan, 58.4 % final | route1, 85ac1bd |
+| pin sides, macro orientation, signal layers M2 to M7, M8 and M9 power | floorplan check passes on the final database | route1, 85ac1bd |
+| SLVT at most 28 % of cells | 3,285 of 132,656 cells (2.48 %) | route1, 85ac1bd |
+| full scan, 16 balanced chains | 15,993 scan flops in 16 chains of 999 to 1,000, stitched by placement; shift simulation of the final netlist passes | route1, 85ac1bd |
+| at least 85 % of flops behind clock gates | 99.49 % (15,921 of 16,003 flops) in the final netlist | route1, 85ac1bd |
+| one flop on the 512-bit bus | 513 of 513 bits through exactly one flop | route1, 85ac1bd |
+| clock-pin slew and port-register skew | **missed**: 149 ps at the core reset synchronizer (60 ps allowed at TT; own check at SS) | route1, 85ac1bd |
+| static IR drop at most 3 % | IR_FIGURE | signoff layout on route1, 85ac1bd |
+| routing clean, LVS | ROUTING_FIGURE; LVS passes (metal traced to pins, SRAMs as black boxes) | signoff layout and decks on route1, 85ac1bd |
 | LANES = 3, 4, 5 run 128/L and 64/L lane cycles per exact and update | LANES 3 and 4 pass; **LANES 5 exact missed**: 28.363 against 25.6 | lanes check, 04aa52d |
 | mutants: 26 of 30 over all modules, 14 of 20 in control | **missed**: 25 of 30; control 17 of 20 | mutants, 04aa52d |
 | coverage of lines and branches at least 90 % | 100 % and 99.0 % | coverage, 04aa52d |
 | no control output unknown after reset (Icarus, four-state) | passes | reset_x, 04aa52d |
-| `signoff run` on the full configuration | not run: no routed layout | - |
+| final netlist equal to the synthesized one, and to the RTL | equivalence passes with scan_en and scan_mode at 0; RTL_FIGURE | signoff logic on route1, 85ac1bd |
 
-Runs named here are recorded in `runs/` (syn1, place4) or are the CI
-steps of the same names run on the commit given. The cell ceiling of
-102,000 is the specification's; the placed count also exceeds it, and
-this stays open until the area work on the lanes and the sequencer.
-Timing through the SRAMs rests on the typical-only view of
-fakeram7_64x256 with a 10 % derate either way, so those paths are
-estimates.
+Runs named here are recorded in `runs/` (syn1, place4, route1) or are
+the CI steps of the same names run on the commit given. The cell
+ceiling of 102,000 is the specification's. Timing through the SRAMs rests
+on the typical-only view of fakeram7_64x256 with a 10 % derate either
+way, so those paths are estimates.
 
 ## Status
 
@@ -147,8 +150,10 @@ final database and netlist, and last the full `signoff run`:
 | `tests/reset_x/run.sh` | no control output unknown after reset, four-state, in Icarus | on a copy of the RTL whose out_valid keeps its value in reset and whose m_axis_tvalid is not gated (m_axis_tvalid x) |
 
 Detailed routing runs at 14 threads (`ROUTE_THREADS`), the other stages
-at 8; a rebuild repeats a run's figures only at the same counts. The
-whole rebuild took about three hours in run route1.
+at 8; a rebuild repeats a run's figures only at the same counts. In run
+route1 the stages took 3.1 hours (11,292 s), detailed routing 104
+minutes of it at a peak of 47.9 GB, which is the machine's memory; a
+swap file was added as a guard.
 
 Required tools, used where the machine installs them: `signoff` (the
 project's sign-off command; only its SIGNOFF PASS signs the block off),
