@@ -227,7 +227,12 @@ routing. Every figure here is from those runs.
    * - crossings
      - pass, 9 of 9
    * - placement, grid, macros, power
-     - pass
+     - pass; 76.8 mW on the bench workload (45.3 mW of it in the SRAMs, from their
+       Liberty figures and the 2.5 mW each that the specification states)
+   * - routing
+     - pass: no marker, open or short, 1,167,058 um of wire, 1,476,918 vias
+   * - ir
+     - pass: 1.47 % (10.3 mV), fed over the 13 M9 pin shapes of each net
    * - lvs
      - pass; the SRAMs are black boxes and the kit has no LVS deck, so
        metal was traced to the cells' pins

@@ -3,26 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  if "$@" >"build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    tail -n 3 "build/ci/$name.log"
-    echo "--- $name: pass"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    tail -n 40 "build/ci/$name.log"
-    echo "--- $name: FAIL"
-  fi
-}
+STEP_LOGS=build/ci
+source scripts/steps.sh
 
 # Tools that the checks need; a missing one is a failure, never a skip
 tools() {
@@ -44,9 +26,4 @@ step lanes make lanes
 step flow make flow-ci
 step early make early
 
-echo
-if ((failed)); then
-  echo "failed steps: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-((failed == 0))
+summary

@@ -4,26 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
-mkdir -p build/signoff_steps
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  if "$@" >"build/signoff_steps/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    tail -n 3 "build/signoff_steps/$name.log"
-    echo "--- $name: pass"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    tail -n 30 "build/signoff_steps/$name.log"
-    echo "--- $name: FAIL"
-  fi
-}
+STEP_LOGS=build/signoff_steps
+source scripts/steps.sh
 
 # The layout must exist before anything else can be judged.
 step flow make -C flow all NUM_THREADS="$threads"
@@ -44,9 +26,4 @@ step reset_x bash tests/reset_x/run.sh
 step signoff signoff run signoff/dojran_qrd.toml -j "$threads"
 grep -E "^SIGNOFF" build/signoff_steps/signoff.log || true
 
-echo
-if ((failed)); then
-  echo "failed steps: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-((failed == 0))
+summary

@@ -46,13 +46,13 @@ names its run and commit.
 | at least 85 % of flops behind clock gates | 99.49 % (15,921 of 16,003 flops) in the final netlist | route1, 85ac1bd |
 | one flop on the 512-bit bus | 513 of 513 bits through exactly one flop | route1, 85ac1bd |
 | clock-pin slew and port-register skew | **missed**: 149 ps at the core reset synchronizer (60 ps allowed at TT; own check at SS) | route1, 85ac1bd |
-| static IR drop at most 3 % | IR_FIGURE | signoff layout on route1, 85ac1bd |
-| routing clean, LVS | ROUTING_FIGURE; LVS passes (metal traced to pins, SRAMs as black boxes) | signoff layout and decks on route1, 85ac1bd |
+| static IR drop at most 3 % | 1.47 % (10.3 mV) at 76.8 mW on the bench workload, 2.5 mW for each SRAM, fed over the M9 pins | signoff layout on route1, 85ac1bd |
+| routing clean, LVS | routing passes (no marker, open or short; 1,167,058 um of wire); LVS passes (metal traced to pins, SRAMs as black boxes) | signoff layout and decks on route1, 85ac1bd |
 | LANES = 3, 4, 5 run 128/L and 64/L lane cycles per exact and update | LANES 3 and 4 pass; **LANES 5 exact missed**: 28.363 against 25.6 | lanes check, 04aa52d |
 | mutants: 26 of 30 over all modules, 14 of 20 in control | **missed**: 25 of 30; control 17 of 20 | mutants, 04aa52d |
 | coverage of lines and branches at least 90 % | 100 % and 99.0 % | coverage, 04aa52d |
 | no control output unknown after reset (Icarus, four-state) | passes | reset_x, 04aa52d |
-| final netlist equal to the synthesized one, and to the RTL | equivalence passes with scan_en and scan_mode at 0; RTL_FIGURE | signoff logic on route1, 85ac1bd |
+| final netlist equal to the synthesized one, and to the RTL | equivalence passes with scan_en and scan_mode at 0; **rtl fails**: 251 of 16,325 registers' next states differ from the RTL, while gatesim passes every run on both netlists | signoff logic on route1, 85ac1bd |
 
 Runs named here are recorded in `runs/` (syn1, place4, route1) or are
 the CI steps of the same names run on the commit given. The cell
