@@ -245,6 +245,13 @@ routing. Every figure here is from those runs.
    * - electrical
      - fail: slew on 166 pins at SS, up to 1.1 ns, behind tie cells that
        drive over 100 buffers each; 13 ports without a buffer
+   * - clocks
+     - fail: clock-pin slew 275.6 ps at TT (36 of 16,003 pins over 60
+       ps); port registers 58.1 ps from the mean at SS (25 of 804 over
+       44.5 ps) and 45.4 ps at TT (1); in shift 655 ps (83 of 886 over
+       500 ps, the APB bridge)
+   * - sdc, constrained, exceptions
+     - pass (21, 19 and 3 items; 16 exceptions covering 3,032 endpoints)
    * - record
      - error: runs/signoff.csv has no row, since no whole run with
        ``--record`` was made

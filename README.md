@@ -34,7 +34,7 @@ names its run and commit.
 |---|---|---|
 | throughput at least 51.0 M pairs/s | 52.52 M pairs/s | bench workload, 04aa52d |
 | bit exact with output ready low on a quarter of cycles | bit exact, 52.37 M pairs/s | bench ready, 04aa52d |
-| core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | **missed**: setup -46.8 ps at SS, 198 of 34,160 endpoints, -3.36 ns in all | signoff timing on route1, 85ac1bd |
+| core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | **missed**: setup -46.8 ps at SS, 198 of 34,160 endpoints, -3.36 ns in all; +88.9 ps at TT, +153.3 ps at FF; shift setup +3.93 ns at SS | signoff timing on route1, 85ac1bd |
 | placed WNS within 5 % of the period (-45 ps) | met at placement: +7.0 ps with ideal clocks | place4, 89a098c |
 | hold 8 ps at FF, every mode | **missed**: function -6.9 ps at FF (16 endpoints, SRAM write data), -0.4 ps at TT (1); shift -369 ps at SS (37 endpoints, into the APB bridge) | signoff timing on route1, 85ac1bd |
 | about 51,000 placed cells (ceiling 102,000) | **missed**: 132,656 placed in the final layout, 121,752 before the clock tree (122,984 synthesized) | route1, 85ac1bd |
@@ -45,8 +45,9 @@ names its run and commit.
 | full scan, 16 balanced chains | 15,993 scan flops in 16 chains of 999 to 1,000, stitched by placement; shift simulation of the final netlist passes | route1, 85ac1bd |
 | at least 85 % of flops behind clock gates | 99.49 % (15,921 of 16,003 flops) in the final netlist | route1, 85ac1bd |
 | one flop on the 512-bit bus | 513 of 513 bits through exactly one flop | route1, 85ac1bd |
-| clock-pin slew and port-register skew | **missed**: 149 ps at the core reset synchronizer (60 ps allowed at TT; own check at SS) | route1, 85ac1bd |
+| clock-pin slew and port-register skew | **missed**: slew 275.6 ps at TT on 36 of 16,003 clock pins (60 ps allowed); port registers 58.1 ps from the mean at SS (44.5 ps allowed), 655 ps in shift (500 ps allowed) | signoff timing on route1, 85ac1bd |
 | static IR drop at most 3 % | 1.47 % (10.3 mV) at 76.8 mW on the bench workload, 2.5 mW for each SRAM, fed over the M9 pins | signoff layout on route1, 85ac1bd |
+| slew, capacitance and port buffers | **missed**: slew on 166 pins at SS, up to 1.1 ns against 0.32 ns, behind tie cells; capacitance met; 13 ports without a buffer | signoff timing on route1, 85ac1bd |
 | routing clean, LVS | routing passes (no marker, open or short; 1,167,058 um of wire); LVS passes (metal traced to pins, SRAMs as black boxes) | signoff layout and decks on route1, 85ac1bd |
 | LANES = 3, 4, 5 run 128/L and 64/L lane cycles per exact and update | LANES 3 and 4 pass; **LANES 5 exact missed**: 28.363 against 25.6 | lanes check, 04aa52d |
 | mutants: 26 of 30 over all modules, 14 of 20 in control | **missed**: 25 of 30; control 17 of 20 | mutants, 04aa52d |
