@@ -90,19 +90,31 @@ Open, each with its figure above or in `runs/`:
   repair add some 11,000 cells more. Most of it is in the lanes'
   multipliers, the sequencer's held operands and the coefficient unit.
   LANES = 3 is the nearest the sizing rule allows.
-- Setup after the tree. The clock-gating checks of the output packer's and
-  unpacker's gates and the s_axis_tready and m_axis_tvalid outputs miss
-  by up to 57 ps at SS: each gate's clock pin is reached a gate and a
-  local tree ahead of the flops that compute its enable. The fix is in
-  the RTL (enables a cycle earlier) or in the tree (gates cloned to their
-  flops).
+- Setup after the tree: -46.8 ps at SS on 198 endpoints in sign-off.
+  The worst run from the sequencer's rec_issue register through its
+  fan-out to the bank registers, and the APB read data crosses 11.9 ps
+  over its 889 ps bound. At the tree stage the clock-gating checks of the
+  output packer's and unpacker's gates also missed, since each gate's
+  clock pin is reached a gate and a local tree ahead of the flops that
+  compute its enable; the fix is in the RTL (enables a cycle earlier) or
+  in the tree (gates cloned to their flops).
 - Shift mode. The clock mux puts the APB bridge behind a delayed copy of
   core_clk plus its own tree, 100 to 300 ps after the core flops. Hold
   buffers for that skew conflict with the 889 ps bound on the same paths
   as clock crossings in function mode, and global-route repair took some
   of them out again.
-- Clock-pin slew at the reset synchronizers' flops (about 145 ps against
-  60 ps), which sit on a long wire behind the trunk's delay buffers.
+- Clock-pin slew: 275.6 ps at TT on 36 of 16,003 clock pins against
+  60 ps after routing; before routing the worst was the core reset
+  synchronizer, on a long wire behind the trunk's delay buffers.
+- Electrical: buffers behind tie cells with over 100 loads each reach
+  1.1 ns of slew (the flow has no repair_tie_fanout yet), and 13 ports
+  meet logic without a buffer.
+- The rtl check finds 251 registers whose next state differs from the
+  RTL, in carry-save words and held operands. The final netlist is proved
+  equal to the synthesized one and gatesim passes every run, so the cause
+  lies in synthesis, and it is not yet found.
+- Sign-off was run group by group on route1, not as one whole run, so
+  runs/signoff.csv has no row yet.
 - Mutants: 25 of 30 over all modules against a bar of 26. The five
   survivors and the reason each is unseen at the ports stand in
   `signoff/pending`.
