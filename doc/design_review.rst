@@ -142,9 +142,10 @@ place4 and the clock tree and routing from run route1 (runs/).
        hang on the ungated trunk at the clock gates' level (latency 336 to
        432 ps at SS against 378 to 505 ps for the flops, placement
        estimate), and hold repair at SS and FF put 338 of its
-       7,387 buffers ahead of SRAM inputs; FF hold is +3.0 ps after
-       global-route repair, and sign-off timing on the routed layout
-       decides the row
+       7,387 buffers ahead of SRAM inputs; FF hold was +3.0 ps after
+       global-route repair, and sign-off on the routed layout reads
+       -6.9 ps at FF on 16 endpoints, all write data of the output
+       buffer's SRAMs
    * - R13
      - The threshold took 100 to 200 cycles after a sub-interval, so 4 to
        22 pairs were decided with a timing-dependent threshold.
