@@ -235,8 +235,8 @@ routing. Every figure here is from those runs.
      - pass: 1.47 % (10.3 mV), fed over the 13 M9 pin shapes of each net
    * - drc
      - fail, 3 of 5 items pass: V8.S.1-2 at 16,064 places and M7.W.2 at
-       99, all in the power grid's M6-to-M9 via stacks (2,942 s at 2
-       threads)
+       99; the V8 faults are in the power grid's M6-to-M9 via stacks, and
+       the first M7 fault lies at one (2,942 s at 2 threads)
    * - lvs
      - pass; the SRAMs are black boxes and the kit has no LVS deck, so
        metal was traced to the cells' pins

@@ -48,7 +48,7 @@ names its run and commit.
 | clock-pin slew and port-register skew | **missed**: slew 275.6 ps at TT on 36 of 16,003 clock pins (60 ps allowed); port registers 58.1 ps from the mean at SS (44.5 ps allowed), 655 ps in shift (500 ps allowed) | signoff timing on route1, 85ac1bd |
 | static IR drop at most 3 % | 1.47 % (10.3 mV) at 76.8 mW on the bench workload, 2.5 mW for each SRAM, fed over the M9 pins | signoff layout on route1, 85ac1bd |
 | slew, capacitance and port buffers | **missed**: slew on 166 pins at SS, up to 1.1 ns against 0.32 ns, behind tie cells; capacitance met; 13 ports without a buffer | signoff timing on route1, 85ac1bd |
-| routing clean, DRC, LVS | routing passes (no marker, open or short; 1,167,058 um of wire); **DRC fails**: V8 spacing at 16,064 places and M7 width at 99, in the power grid's M6-to-M9 via stacks; LVS passes (metal traced to pins, SRAMs as black boxes) | signoff layout and decks on route1, 85ac1bd |
+| routing clean, DRC, LVS | routing passes (no marker, open or short; 1,167,058 um of wire); **DRC fails**: V8 spacing at 16,064 places in the power grid's M6-to-M9 via stacks, and M7 width at 99; LVS passes (metal traced to pins, SRAMs as black boxes) | signoff layout and decks on route1, 85ac1bd |
 | LANES = 3, 4, 5 run 128/L and 64/L lane cycles per exact and update | LANES 3 and 4 pass; **LANES 5 exact missed**: 28.363 against 25.6 | lanes check, 04aa52d |
 | mutants: 26 of 30 over all modules, 14 of 20 in control | **missed**: 25 of 30; control 17 of 20 | mutants, 04aa52d |
 | coverage of lines and branches at least 90 % | 100 % and 99.0 % | coverage, 04aa52d |
@@ -114,8 +114,9 @@ Open, each with its figure above or in `runs/`:
   equal to the synthesized one and gatesim passes every run, so the cause
   lies in synthesis, and it is not yet found.
 - DRC: the power grid's M6-to-M9 via stacks break V8 spacing (16,064
-  places) and M7 width (99), because pdn.tcl gives the whole stack the
-  0.078 um cut pitch that V6 needs.
+  places), because pdn.tcl gives the whole stack the 0.078 um cut pitch
+  that V6 needs; M7 is too wide at 99 places, the first of them at such
+  a stack.
 - Sign-off was run group by group on route1, not as one whole run, so
   runs/signoff.csv has no row yet.
 - Mutants: 25 of 30 over all modules against a bar of 26. The five
