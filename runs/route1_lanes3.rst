@@ -257,8 +257,16 @@ routing. Every figure here is from those runs.
    * - sdc, constrained, exceptions
      - pass (21, 19 and 3 items; 16 exceptions covering 3,032 endpoints)
    * - record
-     - error: runs/signoff.csv has no row, since no whole run with
-       ``--record`` was made
+     - error in the group runs (runs/signoff.csv had no row)
+
+A whole run, ``signoff run signoff/dojran_qrd.toml -j 12 --record``,
+followed on the same database (2,097 s for its slowest checks) and
+ended ``SIGNOFF FAIL dojran_qrd (not signed off): 22 passed; failed: drc,
+record; open: mutants, rtl, slack, clocks, electrical``. drc failed
+because its pending row was added after that run had started; record
+failed on the pending row for the missing csv, which the run's own
+``--record`` made unnecessary, and the row was removed. The run wrote
+runs/signoff.csv (19 figures), which is committed as written.
 
 Own checks on the final database and netlist:
 

@@ -25,9 +25,14 @@ that decided something are recorded in `runs/`.
 ## Targets and results
 
 The block is **not signed off**. Run route1 took the frozen RTL to a
-routed GDS, and `signoff` judged it group by group (`signoff run --only
-GROUP`, each group with its own `--out`, on the same database); the
-misses stand in `signoff/pending` with their figures. Each figure below
+routed GDS. `signoff` judged it first group by group (`signoff run --only
+GROUP`, each with its own `--out`) and then in one whole run with
+`--record` on the same database, which ended SIGNOFF FAIL: 22 checks
+passed, drc failed (listed in `signoff/pending` only after that run had
+started) and record failed on a pending row that its own run made
+unnecessary (removed); mutants, rtl, slack, clocks and electrical were
+open. The misses stand in `signoff/pending` with their figures, and
+`runs/signoff.csv` holds the figures that run wrote. Each figure below
 names its run and commit.
 
 | target | measured | run, commit |
@@ -117,8 +122,9 @@ Open, each with its figure above or in `runs/`:
   places), because pdn.tcl gives the whole stack the 0.078 um cut pitch
   that V6 needs; M7 is too wide at 99 places, the first of them at such
   a stack.
-- Sign-off was run group by group on route1, not as one whole run, so
-  runs/signoff.csv has no row yet.
+- The whole sign-off run on route1 was made with the DRC row not yet
+  listed, so its verdict reads FAIL rather than OPEN; it has not been
+  repeated.
 - Mutants: 25 of 30 over all modules against a bar of 26. The five
   survivors and the reason each is unseen at the ports stand in
   `signoff/pending`.
