@@ -182,7 +182,7 @@ verdict [expr {![llength $wrong_layer]}] "signal pins on M4 to $top_layer [lrang
 verdict [expr {[llength $supply_pins] && [lsort -unique $supply_pins] eq "M9"}] "supply pins on M9 only ([lsort -unique $supply_pins])"
 
 # LAYERS
-# Signals on M1 to M7, power on M1, M2, M5, M6 and the M8/M9 mesh. Shapes under 1 um are the
+# Signals on M1 to M7, power on M1, M2, M5, M6, M7 and the M8/M9 mesh. Shapes under 1 um are the
 # landing pads of stacked vias, not straps.
 verdict [expr {$top_layer eq "M7"}] "flow's top signal routing layer $top_layer"
 set grid_layers {}
@@ -197,7 +197,7 @@ foreach net [$block getNets] {
   }
 }
 set grid_layers [lsort -unique $grid_layers]
-verdict [expr {$grid_layers eq {M1 M2 M5 M6 M8 M9}}] "power grid layers: $grid_layers"
+verdict [expr {$grid_layers eq {M1 M2 M5 M6 M7 M8 M9}}] "power grid layers: $grid_layers"
 
 # SCAN
 set chains [setting SCAN_CHAINS 0]
