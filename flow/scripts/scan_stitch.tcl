@@ -372,5 +372,44 @@ close $listing
 puts [format "scan: %d chains of %d to %d flops, %.1f um of scan wire" $chains \
   [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $total_wire]
 
+# SCAN PORT BUFFERS
+# Placement buffered every other port that switches; the scan ports are buffered once the chains
+# exist. Each buffer stands at its port, and the clock tree stage legalizes it.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+proc port_buffer {bterm input_net output_net} {
+  set block [ord::get_db_block]
+  set name "[string map {\[ _ \] {}} [$bterm getName]]_port_buffer"
+  set inst [odb::dbInst_create $block $::buffer_master $name]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  lassign [centre [$bterm getBBox]] x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$::buffer_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$::buffer_master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set scan_port_buffers 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  # scan_in: the port drives the buffer, the buffer the first SI.
+  set bterm [port "scan_in\[$chain\]"]
+  set port_net [$bterm getNet]
+  set inner [unique_net "scan_in_${chain}_buffered"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  port_buffer $bterm $port_net $inner
+  # scan_out: the last flop's output drives its own loads and the buffer, the buffer the port.
+  set bterm [port "scan_out\[$chain\]"]
+  set chain_net [$bterm getNet]
+  set outer [unique_net "scan_out_${chain}_port"]
+  $bterm disconnect
+  $bterm connect $outer
+  port_buffer $bterm $chain_net $outer
+  incr scan_port_buffers 2
+}
+puts "scan: $scan_port_buffers scan port buffers"
+
 write_stage 3_4_scan
 write_verilog $results/3_4_scan.v
