@@ -13,3 +13,13 @@ proc read_corner_libraries {} {
   }
 }
 
+# Worst setup and hold slack at both corners, and the setup TNS, one line each, under a stage label.
+proc report_slack {report label} {
+  foreach corner {slow fast} {
+    foreach check {max min} {
+      set name [expr {$check eq "max" ? "setup" : "hold"}]
+      puts $report [format "%s_%s_%s_ps %.1f" $name $corner $label [worst_slack -$check -corner $corner]]
+    }
+  }
+  puts $report [format "setup_tns_%s_ps %.1f" $label [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+}

@@ -34,6 +34,86 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# SPREAD LEAF NETS
+# On run route1 one leaf buffer of a gated clock drove seven flops 80 um apart; routed round the
+# congestion its net had 39 fF of wire, and the clock-pin slew reached 276 ps at TT against 60 ps.
+# A net from a buffer to clock pins only whose pins spread over more than 60 um (half perimeter) is
+# split along its longer side, and the far half gets a copy of the buffer, fed from the same net, so
+# its latency stays level.
+set leaf_limit [dbu 60]
+set leaf_splits 0
+set pending_leaves {}
+proc clock_leaf {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+    incr sinks
+  }
+  return [expr {$sinks > 0}]
+}
+foreach net [$block getNets] {
+  if {[clock_leaf $net]} {
+    lappend pending_leaves $net
+  }
+}
+while {[llength $pending_leaves]} {
+  set net [lindex $pending_leaves 0]
+  set pending_leaves [lrange $pending_leaves 1 end]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 2} continue
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy <= $leaf_limit} continue
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  lassign [[$driver getInst] getLocation] bx by
+  set driver_coord [expr {$axis == 1 ? $bx : $by}]
+  set low_mid [lindex $low [expr {[llength $low] / 2}] $axis]
+  set high_mid [lindex $high [expr {[llength $high] / 2}] $axis]
+  set far [expr {abs($high_mid - $driver_coord) > abs($low_mid - $driver_coord) ? $high : $low}]
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  incr leaf_splits
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$leaf_splits"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_split$leaf_splits"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  lappend pending_leaves $net $copy_net
+}
+puts "cts: $leaf_splits leaf nets split"
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM takes the nearest net of the ungated trunk that feeds clock gates or flops. Its clock then
 # arrives at about the clock gates' time, a gate and a local tree ahead of the flops, which gives its
@@ -86,8 +166,104 @@ foreach sram $srams {
   $pin connect $best
   puts $report [format "sram_clock %s net %s distance_um %.1f" [$sram getName] [$best getName] [microns $best_distance]]
 }
+puts $report "leaf_nets_split $leaf_splits"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# APB TEST CLOCK
+# The tree builder takes the clock mux's core-clock input for a sink and delays it to the flops'
+# latency; the APB tree below the mux then came on top, and on run route1 the APB bridge's flops were
+# clocked 655 ps after the core's mean in shift, which no hold buffer could mend. The input is moved
+# to the net on its path from the clk port whose arrival plus the APB tree's own delay (measured on
+# pclk in function) comes nearest the core flops' mean, at the slow corner. Delay buffers left
+# without a load go.
+proc iterm_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc arrival {pin clock corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times $clock $corner]} {
+    flow_fail "no $clock arrival at the $corner corner on [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+# The nets from a pin back through buffers to a port, nearest first; empty if no port is reached.
+proc path_to_port {iterm port} {
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
+      return $nets
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return {}
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return {}
+}
+set test_pin ""
+set func_pin ""
+foreach inst [$block getInsts] {
+  if {![string match u_apb_clock_mux/* [$inst getName]] || [string match BUF* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [path_to_port $iterm clk]]} {
+      set test_pin $iterm
+      set test_path [path_to_port $iterm clk]
+    } elseif {[llength [path_to_port $iterm pclk]]} {
+      set func_pin $iterm
+    }
+  }
+}
+if {$test_pin eq "" || $func_pin eq ""} {
+  flow_fail "the APB clock mux's core-clock and pclk inputs were not found"
+}
+# Arrivals after the tree builder's edits are stale until the search starts over.
+sta::arrivals_invalid
+lassign [::clock_arrival::measure core_clk] - - core_means
+lassign [::clock_arrival::measure apb_clk] - - apb_means
+set core_mean [sta::time_sta_ui [dict get $core_means slow]]
+set apb_tree [expr {[sta::time_sta_ui [dict get $apb_means slow]] - [arrival [iterm_pin $func_pin] apb_clk slow]}]
+set test_before [arrival [iterm_pin $test_pin] core_clk slow]
+set best ""
+foreach net $test_path {
+  set driver [$net getFirstOutput]
+  set at [expr {$driver eq "NULL" ? 0.0 : [arrival [iterm_pin $driver] core_clk slow]}]
+  if {$best eq "" || abs($at + $apb_tree - $core_mean) < abs($best_at + $apb_tree - $core_mean)} {
+    set best $net
+    set best_at $at
+  }
+}
+set old_net [$test_pin getNet]
+set removed_delay 0
+if {$best ne $old_net} {
+  $test_pin disconnect
+  $test_pin connect $best
+  set net $old_net
+  while {$net ne $best && ![llength [$net getBTerms]]} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set driver [$net getFirstOutput]
+    if {[llength $loads] || $driver eq "NULL"} break
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed_delay
+    set net $next
+  }
+}
+estimate_parasitics -placement
+sta::arrivals_invalid
+sta::worst_slack_cmd max
+set test_after [arrival [iterm_pin $test_pin] core_clk slow]
+puts $report [format "apb_test_clock_net_before %s arrival_ps %.1f" [$old_net getName] $test_before]
+puts $report [format "apb_test_clock_net_after %s arrival_ps %.1f" [$best getName] $test_after]
+puts $report [format "apb_tree_ps %.1f core_mean_ps %.1f shift_offset_estimate_ps %.1f" $apb_tree $core_mean \
+  [expr {$test_after + $apb_tree - $core_mean}]]
+puts $report "apb_test_clock_delay_buffers_removed $removed_delay"
 
 # Root buffers sit by the clock pins on the north edge, between SRAMs, and may move far.
 detailed_placement -max_displacement {2000 400}
@@ -99,15 +275,6 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_DIR)/constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-proc report_slack {report label} {
-  foreach corner {slow fast} {
-    foreach check {max min} {
-      set name [expr {$check eq "max" ? "setup" : "hold"}]
-      puts $report [format "%s_%s_%s_ps %.1f" $name $corner $label [worst_slack -$check -corner $corner]]
-    }
-  }
-  puts $report [format "setup_tns_%s_ps %.1f" $label [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-}
 report_slack $report before_repair
 set cells_before [llength [$block getInsts]]
 

@@ -10,15 +10,6 @@ set_parasitics
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report [open $reports/global_route.txt w]
-proc report_slack {report label} {
-  foreach corner {slow fast} {
-    foreach check {max min} {
-      set name [expr {$check eq "max" ? "setup" : "hold"}]
-      puts $report [format "%s_%s_%s_ps %.1f" $name $corner $label [worst_slack -$check -corner $corner]]
-    }
-  }
-  puts $report [format "setup_tns_%s_ps %.1f" $label [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-}
 estimate_parasitics -placement
 report_slack $report placement
 
@@ -79,12 +70,23 @@ estimate_parasitics -global_routing
 report_slack $report global_route
 
 # INCREMENTAL REPAIR
-# Bounded like the earlier stages, setup first and then hold at both corners.
+# Bounded like the earlier stages, setup first and then hold at both corners. Setup repair may not
+# take out the hold buffers of the tree stage: the shift-mode ones are not seen in this function-mode
+# session. On run route1, 3 ps of hold margin here left the output buffer SRAMs' write data 6.9 ps
+# short at FF after extraction, so the margin is 10 ps.
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design
+set hold_cells [lmap inst [$block getInsts] {expr {[hold_buffer $inst] ? $inst : [continue]}}]
+foreach inst $hold_cells {
+  $inst setDoNotTouch 1
+}
 repair_timing -setup -repair_tns 100 -max_utilization 78 -max_iterations 800 -verbose
-repair_timing -hold -hold_margin 3 -max_buffer_percent 5 -max_utilization 80 -verbose
+foreach inst $hold_cells {
+  $inst setDoNotTouch 0
+}
+puts $report "hold_buffers_kept_through_setup_repair [llength $hold_cells]"
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 80 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose
