@@ -22,3 +22,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # The stock FAx1/HAxp5 adder map gives slow carry chains at this clock.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+
+# Unpacked arrays stay flat registers. As memories, Yosys drops their constant lanes and widens their
+# words, so that the carry-save and pair registers took other bits' names and the register-by-register
+# comparison with the RTL paired them wrongly (251 false differences on run route1).
+export SYNTH_SLANG_ARGS = --no-implicit-memories
