@@ -18,12 +18,13 @@ fi
 for check in floorplan-final shares-final size bus clocks; do
   step "$check" make -C flow "$check" NUM_THREADS="$threads"
 done
+step image make -C flow image-final NUM_THREADS="$threads"
 step scan_shift bash tests/scan_shift/run.sh
 step scan_shift_self_test bash tests/scan_shift/run.sh --self-test
 step reset_x bash tests/reset_x/run.sh
 
 # SIGN-OFF
-step signoff signoff run signoff/dojran_qrd.toml -j "$threads"
+step signoff signoff run signoff/dojran_qrd.toml -j "$threads" --record
 grep -E "^SIGNOFF" build/signoff_steps/signoff.log || true
 
 summary
