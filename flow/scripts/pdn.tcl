@@ -16,22 +16,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD CELL GRID
 # M1/M2 rails, sparse M5/M6 straps, M7 straps under the M9 straps, and an M8/M9 mesh with the
-# block's supply pins on M9. Each via layer has a strap pair of its own, so each gets its own cut
-# pitch: V6 and V7 cuts need 45 nm of space (0.078 um pitch for 32 nm cuts), V8 cuts 57 nm (0.114
-# um for 40 nm cuts). A single M6-to-M9 stack at one pitch broke the V8 rule, and its M7 landing pads,
-# as wide as the M9 strap, broke M7's 640 nm width limit; M7 straps of 0.544 um stay under it.
+# block's supply pins on M9. Each via layer gets a cut pitch of its own. V6 cuts need 45 nm of space,
+# and at 0.288 um the M7 straps take the kit's bar vias, which span the strap as its V6 rules ask.
+# V7 cuts need 45 nm and V8 cuts 57 nm. On run route1 one M6-to-M9 stack at a single pitch broke
+# V8.S.1-2, and its M7 landing pads, as wide as the M9 strap, broke M7.W.2.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 4.528
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.912 -pitch 21.6 -offset 4.656
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
