@@ -238,6 +238,7 @@ foreach net $test_path {
   }
 }
 set old_net [$test_pin getNet]
+set old_name [$old_net getName]
 set removed_delay 0
 if {$best ne $old_net} {
   $test_pin disconnect
@@ -259,7 +260,7 @@ estimate_parasitics -placement
 sta::arrivals_invalid
 sta::worst_slack_cmd max
 set test_after [arrival [iterm_pin $test_pin] core_clk slow]
-puts $report [format "apb_test_clock_net_before %s arrival_ps %.1f" [$old_net getName] $test_before]
+puts $report [format "apb_test_clock_net_before %s arrival_ps %.1f" $old_name $test_before]
 puts $report [format "apb_test_clock_net_after %s arrival_ps %.1f" [$best getName] $test_after]
 puts $report [format "apb_tree_ps %.1f core_mean_ps %.1f shift_offset_estimate_ps %.1f" $apb_tree $core_mean \
   [expr {$test_after + $apb_tree - $core_mean}]]
