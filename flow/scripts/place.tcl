@@ -7,16 +7,14 @@ set_flow_dont_use
 set_parasitics
 set density $::env(PLACE_DENSITY)
 
-# SYNTHESIS BUFFERS, TIE CELLS AND PORT BUFFERS
-# Synthesis leaves some 6,700 buffers, among them buffers behind a single tie cell that fed 108 loads
-# in u_sequencer and broke the slew limit by 0.8 ns on run route1. Its buffers go; repair adds what
-# timing and slew need. Each constant load then gets a tie cell of its own, and every port that
-# switches gets a buffer. buffer_ports leaves out the clocks and the inputs under case analysis
-# (scan_mode, scan_en), which get one by insert_buffer; the scan ports are buffered after stitching.
+# TIE CELLS AND PORT BUFFERS
+# Each constant load gets a tie cell of its own: on run route1 one tie fed 108 buffers and broke the
+# slew limit by 0.8 ns. Every port that switches gets a buffer. buffer_ports leaves out the clocks and
+# the inputs under case analysis (scan_mode, scan_en), which get one by insert_buffer; the scan ports
+# are buffered after stitching. The synthesis buffers stay: removed in run route2, they were replaced
+# by three times as many hold buffers, and setup after the tree lost 50 ps.
 set block [ord::get_db_block]
 set cells_synthesis [llength [$block getInsts]]
-remove_buffers
-set cells_unbuffered [llength [$block getInsts]]
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
   repair_tie_fanout $library/$cell/$port
@@ -30,8 +28,7 @@ foreach name {scan_mode scan_en} {
   }
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name ${name}_port_buffer
 }
-puts "place: [expr {$cells_synthesis - $cells_unbuffered}] synthesis buffers removed,\
-  [expr {$cells_tied - $cells_unbuffered}] tie cells added,\
+puts "place: [expr {$cells_tied - $cells_synthesis}] tie cells added,\
   [expr {[llength [$block getInsts]] - $cells_tied}] port buffers"
 
 # GLOBAL PLACEMENT
