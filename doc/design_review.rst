@@ -9,7 +9,8 @@ what was run, on which commit, and a row stays open until its test passes
 on the design as it stands. Bench results are from `signoff run --only
 lock,design,bench` on commit 04aa52d (all 12 runs pass), the lane figures
 from tests/lanes/run_lanes.sh on the same commit, placement from run
-place4 and the clock tree and routing from run route1 (runs/).
+place4 and the clock trees and routing from runs route1 and route2
+(runs/).
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +112,9 @@ place4 and the clock tree and routing from run route1 (runs/).
        tree (run route1) the clock-gating checks of the output packer's
        and unpacker's gates miss by up to 57 ps at SS, since each gate's
        clock pin is reached a gate and a local tree ahead of the flops
-       that compute its enable
+       that compute its enable; in route2's sign-off the enable of the
+       bus stage's data gate, from fft_in_valid, is among the 62 failing
+       setup endpoints at SS
    * - R10
      - The cells limit of 102,000 lets a synthesized netlist of 153,000
        logic cells pass.
@@ -120,8 +123,10 @@ place4 and the clock tree and routing from run route1 (runs/).
        about 51,000 by LANES and reported by the project's own count.
      - placed cell count in the README table
      - open: 121,752 placed cells in place4 and route1 before the clock
-       tree, 2.4 times the plan's 51,000 and above the ceiling; no LANES
-       within 3 to 5 reaches it, and ``make -C flow size`` fails on it
+       tree, and 122,370 in route2, 2.4 times the plan's 51,000 and above
+       the ceiling; no LANES within 3 to 5 reaches it, and ``make -C flow
+       size`` fails on it. Removing the synthesis buffers (route2) gave
+       the count back in hold buffers (run keepbuf)
    * - R11
      - The outline was sized for 51k cells while the regional split
        assumed 58k; the bus stage needs about 1,500 cells, not 1,000.
@@ -142,10 +147,14 @@ place4 and the clock tree and routing from run route1 (runs/).
        hang on the ungated trunk at the clock gates' level (latency 336 to
        432 ps at SS against 378 to 505 ps for the flops, placement
        estimate), and hold repair at SS and FF put 338 of its
-       7,387 buffers ahead of SRAM inputs; FF hold was +3.0 ps after
-       global-route repair, and sign-off on the routed layout reads
-       -6.9 ps at FF on 16 endpoints, all write data of the output
-       buffer's SRAMs
+       7,387 buffers ahead of SRAM inputs; sign-off on the routed layout
+       read -6.9 ps at FF on 16 endpoints, all write data of the output
+       buffer's SRAMs. In route2, built without the synthesis buffers,
+       3,044 of 10,207 hold buffers from the tree stage stand ahead of
+       SRAM inputs, and the working buffer's write data lost setup to
+       them (runs/route2_lanes3.rst); sign-off on route2 reads -4.5 ps
+       at FF on 3 endpoints, none of them at an SRAM (u_sequencer's
+       pair_chunk and a held row)
    * - R13
      - The threshold took 100 to 200 cycles after a sub-interval, so 4 to
        22 pairs were decided with a timing-dependent threshold.

@@ -106,3 +106,25 @@ reports; a dash means the stage was not reached.
      - -6.9 (FF, function); -369 (SS, shift)
      - 0
      - route1_lanes3.rst
+   * - route2
+     - b7cdc97
+     - 3
+     - routed GDS from a clean clone, sign-off by group (slack, clocks, electrical, rtl, drc)
+     - 138,601 placed
+     - 19,091
+     - -62.0
+     - -0.69
+     - -4.5 (FF, both modes)
+     - 0
+     - route2_lanes3.rst
+   * - keepbuf
+     - fac3bf0
+     - 3
+     - clock trees with repair (the route2 netlist placed with its synthesis buffers kept)
+     - 126,367 after the tree
+     - 17,360 placed
+     - -51.7
+     - -1.09
+     - +4.7 (FF, function)
+     - -
+     - route2_lanes3.rst
