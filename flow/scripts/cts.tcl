@@ -42,6 +42,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
 # its latency stays level.
 set leaf_limit [dbu 60]
 set leaf_splits 0
+set leaf_moves 0
 set pending_leaves {}
 proc clock_leaf {net} {
   set driver [$net getFirstOutput]
@@ -80,7 +81,20 @@ while {[llength $pending_leaves]} {
   set ys [lmap sink $sinks {lindex $sink 2}]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$dx + $dy <= $leaf_limit} continue
+  if {$dx + $dy <= $leaf_limit} {
+    # Sinks close together with their driver far off: the driver moves to their centre. On run route2
+    # one such leaf of the output packer's skid gate spanned 95.6 um and its clock pins saw 260 ps.
+    lassign [$driver getAvgXY] - drive_x drive_y
+    set wide_x [expr {max([tcl::mathfunc::max {*}$xs], $drive_x) - min([tcl::mathfunc::min {*}$xs], $drive_x)}]
+    set wide_y [expr {max([tcl::mathfunc::max {*}$ys], $drive_y) - min([tcl::mathfunc::min {*}$ys], $drive_y)}]
+    if {$wide_x + $wide_y > $leaf_limit} {
+      set count [llength $sinks]
+      [$driver getInst] setLocation [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}]
+      [$driver getInst] setPlacementStatus PLACED
+      incr leaf_moves
+    }
+    continue
+  }
   set axis [expr {$dx >= $dy ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
@@ -112,7 +126,7 @@ while {[llength $pending_leaves]} {
   $copy setPlacementStatus PLACED
   lappend pending_leaves $net $copy_net
 }
-puts "cts: $leaf_splits leaf nets split"
+puts "cts: $leaf_splits leaf nets split, $leaf_moves leaf drivers moved to their sinks"
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM takes the nearest net of the ungated trunk that feeds clock gates or flops. Its clock then
@@ -167,6 +181,7 @@ foreach sram $srams {
   puts $report [format "sram_clock %s net %s distance_um %.1f" [$sram getName] [$best getName] [microns $best_distance]]
 }
 puts $report "leaf_nets_split $leaf_splits"
+puts $report "leaf_drivers_moved $leaf_moves"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -265,6 +280,164 @@ puts $report [format "apb_test_clock_net_after %s arrival_ps %.1f" [$best getNam
 puts $report [format "apb_tree_ps %.1f core_mean_ps %.1f shift_offset_estimate_ps %.1f" $apb_tree $core_mean \
   [expr {$test_after + $apb_tree - $core_mean}]]
 puts $report "apb_test_clock_delay_buffers_removed $removed_delay"
+
+# UNGATED REGISTERS OFF THE MEAN
+# Flops hung straight on the ungated tree take whatever net the tree builder gave them. On run route2
+# the core reset synchronizer sat behind a long-wire buffer that the tree's net repair had put in and
+# the leaf split had copied, and was clocked 137.8 ps after the core flops' mean at SS: its port skew
+# read 116 ps and its path to m_axis_tvalid missed setup by 52 ps. The ungated flops of each net whose
+# arrival at SS lies more than 30 ps from the core mean get a buffer of their own beside them, fed
+# from the ungated net whose estimated arrival there comes nearest the mean (the net's driver output,
+# 20 ps for the buffer and 0.2 ps a micron of wire to it). The estimate is then measured, and up to
+# three more nets are tried with its error taken off; the nearest result stays.
+proc ungated_nets {block} {
+  set found {}
+  set pending [list [[$block findBTerm clk] getNet]]
+  set visited [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $visited $net]} continue
+    dict set visited $net 1
+    set flops {}
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      set name [[[$sink getInst] getMaster] getName]
+      if {[regexp {^(BUF|HB)} $name]} {
+        set output [[$sink getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[regexp {^(SDF|DFF)} $name] && [[$sink getMTerm] getName] eq "CLK"} {
+        lappend flops $sink
+      }
+    }
+    lappend found [list $net $flops]
+  }
+  return $found
+}
+sta::arrivals_invalid
+sta::worst_slack_cmd max
+lassign [::clock_arrival::measure core_clk] - - core_means
+set core_mean [sta::time_sta_ui [dict get $core_means slow]]
+set far_limit 30.0
+set sources {}
+set groups {}
+foreach entry [ungated_nets $block] {
+  lassign $entry net flops
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] - x y
+    lappend sources [list $net [arrival [iterm_pin $driver] core_clk slow] $x $y]
+  }
+  set far {}
+  foreach iterm $flops {
+    set at [arrival [iterm_pin $iterm] core_clk slow]
+    if {abs($at - $core_mean) > $far_limit} {
+      lappend far [list $iterm $at]
+    }
+  }
+  if {[llength $far]} {
+    lappend groups [list $net $far]
+  }
+}
+set ungated_buffers 0
+set movers {}
+set group_nets [lmap group $groups {lindex $group 0}]
+set group_names [lmap net $group_nets {$net getName}]
+foreach group $groups {
+  lassign $group net far
+  set sum_x 0
+  set sum_y 0
+  foreach mover $far {
+    lassign [[lindex $mover 0] getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set cx [expr {$sum_x / [llength $far]}]
+  set cy [expr {$sum_y / [llength $far]}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clkbuf_ungated_[incr ungated_buffers]"]
+  set buffer_net [odb::dbNet_create $block "clknet_ungated_$ungated_buffers"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  $buffer setLocation $cx $cy
+  $buffer setPlacementStatus PLACED
+  foreach mover $far {
+    set iterm [lindex $mover 0]
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  # Up to four sources are tried; the estimate's error on one corrects the choice of the next.
+  set bias 0.0
+  set tried {}
+  set kept {}
+  for {set try 0} {$try < 4} {incr try} {
+    set best {}
+    foreach source $sources {
+      lassign $source candidate at x y
+      if {[lsearch -exact $group_nets $candidate] >= 0 || [lsearch -exact $tried $candidate] >= 0} continue
+      set estimate [expr {$at + 20.0 + 0.2 * [microns [expr {abs($x - $cx) + abs($y - $cy)}]]}]
+      if {![llength $best] || abs($estimate + $bias - $core_mean) < abs([lindex $best 1] + $bias - $core_mean)} {
+        set best [list $candidate $estimate]
+      }
+    }
+    if {![llength $best]} break
+    lassign $best source estimate
+    lappend tried $source
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $source
+    estimate_parasitics -placement
+    sta::arrivals_invalid
+    sta::worst_slack_cmd max
+    set times [lmap mover $far {arrival [iterm_pin [lindex $mover 0]] core_clk slow}]
+    set measured [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $report [format "ungated_try %s source %s estimate_ps %.1f measured_ps %.1f" [$buffer getName] \
+      [$source getName] $estimate $measured]
+    if {![llength $kept] || abs($measured - $core_mean) < abs([lindex $kept 1] - $core_mean)} {
+      set kept [list $source $measured]
+    }
+    if {abs($measured - $core_mean) <= 15.0} break
+    set bias [expr {$measured - $estimate}]
+  }
+  if {![llength $kept]} {
+    flow_fail "no ungated clock net to feed the flops of [$net getName]"
+  }
+  lassign $kept source measured
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $source
+  foreach mover $far {
+    lassign $mover iterm at
+    lappend movers [list $iterm $at [$net getName] [$source getName] $measured]
+  }
+}
+# A buffer left without a load goes, with its net.
+foreach name $group_names {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && ![llength [$net getBTerms]] \
+      && ![llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+estimate_parasitics -placement
+sta::arrivals_invalid
+sta::worst_slack_cmd max
+foreach mover $movers {
+  lassign $mover iterm before old source estimate
+  puts $report [format "ungated_flop %s before_ps %.1f after_ps %.1f tried_ps %.1f from %s source %s" \
+    [[$iterm getInst] getName] $before [arrival [iterm_pin $iterm] core_clk slow] $estimate $old $source]
+}
+puts $report [format "ungated_core_mean_ps %.1f" $core_mean]
+puts $report "ungated_flops_moved [llength $movers] buffers_added $ungated_buffers"
 
 # Root buffers sit by the clock pins on the north edge, between SRAMs, and may move far.
 detailed_placement -max_displacement {2000 400}

@@ -70,13 +70,15 @@ estimate_parasitics -global_routing
 report_slack $report global_route
 
 # INCREMENTAL REPAIR
+# Electrical repair keeps 20 % of slew in hand: on run route2, loads that this estimate put under the
+# 320 ps limit read up to 426 ps once extracted from the routed wires.
 # Bounded like the earlier stages, setup first and then hold at both corners. Setup repair may not
 # take out the hold buffers of the tree stage: the shift-mode ones are not seen in this function-mode
 # session. On run route1, 3 ps of hold margin here left the output buffer SRAMs' write data 6.9 ps
 # short at FF after extraction, so the margin is 10 ps.
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set hold_cells [lmap inst [$block getInsts] {expr {[hold_buffer $inst] ? $inst : [continue]}}]
 foreach inst $hold_cells {
   $inst setDoNotTouch 1
