@@ -108,7 +108,7 @@ write data of the working buffer's first SRAM (u_work_buffer/u_wb0), whose
 inputs took hold buffers, then at m_axis_tvalid and at the enable of the
 output packer's skid gate.
 
-To find the cause we placed the same netlist once more with the
+To find the cause, the same netlist was placed once more with the
 synthesis buffers kept (run keepbuf: the route2 synthesis and power grid,
 the route2 scripts with only ``remove_buffers`` left out, 7 threads,
 stopped after the tree stage):
@@ -277,3 +277,33 @@ The output path starts at the core reset synchronizer's second stage,
 which the flow's own clock check finds 137.8 ps after the core's mean.
 Function, layout, routing, LVS, IR and power were not judged on route2
 in this run.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/dojran_qrd.toml -j 6 --record`` on the route2
+database, from a clone of commit a0ef417 whose build folder held
+route2's results (synthesis netlist, final database, GDS). The pending
+rows it read were route2's from the groups above. It took about 49 minutes
+(mutants, the longest check, 2,864 s) and ended SIGNOFF FAIL: 23 checks passed; ir failed; mutants, slack, clocks
+and electrical were open with exactly the listed items; frozen, antenna,
+rebuilt, levels and faults were not applicable. runs/signoff.csv holds
+its figures as ``--record`` wrote them (77.2 mW, 1,193,710 um of wire,
+setup -62.0 ps, hold -4.5 ps).
+
+Passed on route2 for the first time in a whole run: lvs, routing, gatesim (24 items), power,
+macros, corners, parasitics, equiv, rtl, sdc, constrained, exceptions,
+crossings, bench, coverage, design, grid, structure, placement and size.
+
+IR drop failed, and no row listed it: VDD 3.25 % (22.8 mV) and VSS
+4.35 % (30.4 mV) against 3 %, worst at the pocket between the north
+SRAMs where the clock enters (x 209 um, top row). Binned over the die,
+the worst drop in each 25 by 20 um tile is 10 to 17 mV across the middle
+and 15 to 30 mV in the north band among the SRAMs; VSS is over 3 % on
+3,478 of 306,928 cells, all above y = 160 um. Route1 read 1.47 % on the
+same supplies. The grid is the one change between them: route2 joins M6
+to the new M7 straps with four bar cuts at each crossing, one crossing
+per 21.6 by 10.8 um, where route1 stacked M6 straight to M9. That is the
+suspected cause; no grid variant has been analysed yet. The item now
+stands in signoff/pending.
+

@@ -27,16 +27,15 @@ that decided something are recorded in `runs/`.
 The block is **not signed off**. Run route2 rebuilt the frozen RTL from a
 clean checkout with the fixes that run route1's sign-off called for (the
 power grid's via stacks, tie cells, port buffers, clock leaves, the APB
-test clock, flat arrays in synthesis) and reached a routed GDS.
-`signoff run --only slack,clocks,electrical,rtl,drc` judged route2: DRC
-and the rtl check now pass, every port is buffered, and the shift-mode
-skew behind the APB clock mux is gone; setup at SS, hold at FF by 4.5 ps,
-slew behind placement's repair buffers, clock-pin slew and the reset
-synchronizer's port skew still miss. The other groups
-(function, layout, the remaining decks) were last judged on route1, whose
-whole run with `--record` ended SIGNOFF FAIL with 22 checks passed. The
-misses stand in `signoff/pending` with their figures. Each figure below names its run and commit; route2 was built by
-commit b7cdc97, route1 by 85ac1bd.
+test clock, flat arrays in synthesis) and reached a routed GDS. The
+whole `signoff run --record` on route2 ended SIGNOFF FAIL with 23 checks
+passed (LVS, routing, gatesim, power, rtl and DRC among them); IR drop
+failed (4.35 % against 3 %, not on the pending list when it ran, listed
+since); setup at SS, hold at FF by 4.5 ps, slew behind placement's
+repair buffers, clock-pin slew, the reset synchronizer's port skew and
+the mutants were open as listed. The misses stand in `signoff/pending`
+with their figures. Each figure below names its run and commit; route2
+was built by commit b7cdc97, route1 by 85ac1bd.
 
 | target | measured | run, commit |
 |---|---|---|
@@ -54,9 +53,9 @@ commit b7cdc97, route1 by 85ac1bd.
 | at least 85 % of flops behind clock gates | 99.49 % (15,920 of 16,002 flops) in the final netlist | route2, b7cdc97 |
 | one flop on the 512-bit bus | 513 of 513 bits through exactly one flop | route2, b7cdc97 |
 | clock-pin slew and port-register skew | **missed**: route2 slew 259.8 ps at TT on 42 of 16,002 clock pins (60 ps allowed); port registers up to 116.3 ps from the mean at SS (the core reset synchronizer, 4 of 809 over 44.5 ps); shift port skew now passes (655 ps in route1) | signoff clocks on route2, b7cdc97 |
-| static IR drop at most 3 % | 1.47 % (10.3 mV) at 76.8 mW on the bench workload, 2.5 mW for each SRAM, fed over the M9 pins | signoff layout on route1, 85ac1bd |
+| static IR drop at most 3 % | **missed** in route2: VDD 3.25 % (22.8 mV), VSS 4.35 % (30.4 mV) at 77.2 mW on the bench workload, 2.5 mW for each SRAM, fed over the M9 pins, worst among the north SRAMs; route1 read 1.47 % (10.3 mV) on the grid without M7 straps | whole signoff run on route2, b7cdc97; signoff layout on route1, 85ac1bd |
 | slew, capacitance and port buffers | **missed** in route1: slew on 166 pins at SS, up to 1.1 ns, behind a tie cell; 13 ports without a buffer. route2 gives each constant load its own tie (134 ties) and buffers every switching port (1,374 and 32 scan ports) ; sign-off on route2: every port buffered (passes), slew on 98 pins at SS up to 0.426 ns, behind BUFx2 cells from placement's repair in lane 1 | signoff timing on route1, 85ac1bd, and on route2, b7cdc97 |
-| routing clean, DRC, LVS | route2: **DRC passes** (the kit's deck on 112 of the die's 560 windows, rules that stock blocks also break left aside), router 0 violations; route1: routing passes, LVS passes, DRC failed on V8 spacing (16,064) and M7 width (99) in the grid's via stacks | signoff decks on route2, b7cdc97; signoff layout and decks on route1, 85ac1bd |
+| routing clean, DRC, LVS | route2: **DRC passes** (the kit's deck on 112 of the die's 560 windows, rules that stock blocks also break left aside), router 0 violations, and in the whole run routing and LVS pass; route1: routing passes, LVS passes, DRC failed on V8 spacing (16,064) and M7 width (99) in the grid's via stacks | signoff decks and the whole run on route2, b7cdc97; signoff layout and decks on route1, 85ac1bd |
 | LANES = 3, 4, 5 run 128/L and 64/L lane cycles per exact and update | LANES 3 and 4 pass; **LANES 5 exact missed**: 28.363 against 25.6 | lanes check, 04aa52d |
 | mutants: 26 of 30 over all modules, 14 of 20 in control | **missed**: 25 of 30; control 17 of 20 | mutants, 04aa52d |
 | coverage of lines and branches at least 90 % | 100 % and 99.0 % | coverage, 04aa52d |
@@ -96,14 +95,15 @@ What stands now:
 - `make signoff` from a clean clone (run route2): the flow to GDS and the
   project's own checks ran through (size and clocks fail as listed); its
   last step, the whole sign-off run, was stopped because it could not end
-  within the session, and five groups were run on the same database
-  instead.
+  within the session; the whole run with `--record` was made on the same
+  database afterwards (SIGNOFF FAIL, 23 passed, ir failed).
 
 Open, each with its figure above or in `runs/`:
 
-- Route2 has no whole sign-off run yet; function, layout, the routing
-  and LVS decks and the record were last judged on route1. The pending
-  rows give route2's figures where its groups ran.
+- IR drop: 4.35 % on VSS in route2 against 3 % (route1 1.47 %). The
+  suspected cause is the grid's M6-to-M7 connection, four bar cuts at a
+  crossing every 21.6 by 10.8 um, with M6 broken by the north SRAMs; no
+  grid variant has been analysed yet.
 - Size. The placed count is 2.4 times the planned 51,000 cells and above
   the specification's ceiling of 102,000, and the clock tree and hold
   repair add 10,000 to 16,000 cells more. Most of it is in the lanes'
