@@ -302,8 +302,28 @@ the worst drop in each 25 by 20 um tile is 10 to 17 mV across the middle
 and 15 to 30 mV in the north band among the SRAMs; VSS is over 3 % on
 3,478 of 306,928 cells, all above y = 160 um. Route1 read 1.47 % on the
 same supplies. The grid is the one change between them: route2 joins M6
-to the new M7 straps with four bar cuts at each crossing, one crossing
-per 21.6 by 10.8 um, where route1 stacked M6 straight to M9. That is the
-suspected cause; no grid variant has been analysed yet. The item now
+to the new M7 straps with four bar cuts at each crossing, and a crossing
+reaches the M8 mesh only along the 0.288 um M7 strap, up to 10.8 um at
+1.39 ohm/um, where route1 stacked M6 straight to M9. Sign-off's own IR
+script for VSS, copied and rerun on the same database with one layer's
+resistance changed, shows which part carries the drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - VSS, route2 database
+     - worst drop
+   * - as extracted (M6 0.38, V6 8.2 ohm a cut, M7 0.401 ohm/sq)
+     - 4.35 %
+   * - M7 at 0.1 ohm/sq
+     - 2.79 %
+   * - V6 at 1.0 ohm a cut
+     - 4.31 %
+   * - M6 at 0.1 ohm/sq
+     - 4.20 %
+
+The M7 straps carry it. The next grid to try lays the M8 straps over M6
+straps of the same net, so that V6 and V7 stack at every M8 crossing; it
+has not been built. The item now
 stands in signoff/pending.
 

@@ -101,9 +101,11 @@ What stands now:
 Open, each with its figure above or in `runs/`:
 
 - IR drop: 4.35 % on VSS in route2 against 3 % (route1 1.47 %). The
-  suspected cause is the grid's M6-to-M7 connection, four bar cuts at a
-  crossing every 21.6 by 10.8 um, with M6 broken by the north SRAMs; no
-  grid variant has been analysed yet.
+  current from each M6 crossing reaches the M8 mesh along up to 10.8 um
+  of the 0.288 um M7 straps; with M7's resistance cut to a quarter in a
+  copy of sign-off's IR script the drop read 2.79 % (runs/route2_lanes3.rst).
+  A grid with the M8 straps over M6 straps of the same net has not been
+  built yet.
 - Size. The placed count is 2.4 times the planned 51,000 cells and above
   the specification's ceiling of 102,000, and the clock tree and hold
   repair add 10,000 to 16,000 cells more. Most of it is in the lanes'
