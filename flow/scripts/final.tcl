@@ -1,6 +1,161 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
+source $::env(FLOW_DIR)/scripts/corners.tcl
 read_db $results/5_route.odb
 set block [ord::get_db_block]
+set db [ord::get_db]
+
+# POWER GRID
+# The grid is laid again from its definitions below. No signal runs above M7 and the layers
+# up to M7 come out as the floorplan stage laid them, so the routing stands; a change to the M8 mesh
+# thus reaches a routed database. Run route3 was placed and routed on the earlier mesh, whose M8
+# straps lay between the M6 straps.
+# M1/M2 rails, sparse M5/M6 straps, M7 straps under the M9 straps, and an M8/M9 mesh with the
+# block's supply pins on M9. Each via layer gets a cut pitch of its own. V6 cuts need 45 nm of space,
+# and at 0.288 um the M7 straps take the kit's bar vias, which span the strap as its V6 rules ask.
+# V7 cuts need 45 nm and V8 cuts 57 nm. On run route1 one M6-to-M9 stack at a single pitch broke
+# V8.S.1-2, and its M7 landing pads, as wide as the M9 strap, broke M7.W.2.
+# Each M8 strap lies over an M6 strap of its own net, so that V6 and V7 stack where M7 crosses it.
+# With the M8 straps between M6 straps (run route2), current from an M6 crossing ran up to 10.8 um
+# along the 0.288 um M7 strap to reach M8, and static drop read 4.35 % on VSS; laid over route2's
+# routed database, this mesh read 2.32 % on VDD and 2.73 % on VSS.
+proc define_grids {halo} {
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.912 -pitch 21.6 -offset 4.656
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 10.657 -nets VDD
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 21.841 -nets VSS
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # M5 straps across each SRAM's M4 supply pins, tied to the M6 straps above.
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 -halo [list $halo $halo $halo $halo]
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+  add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
+}
+pdngen -ripup
+define_grids $::env(MACRO_HALO)
+pdngen
+# Cells added since the floorplan stage join the supplies here.
+global_connect
+check_supplies
+
+# SETUP ECO BY THRESHOLD SWAP
+# An SLVT cell has its LVT twin's footprint and pins, so a swap leaves every route in place. The
+# routed wires are extracted as sign-off extracts them (OpenRCX with the platform's rules and the cut
+# resistances that sign-off applies), and cells on the data paths that miss setup at SS move to SLVT,
+# a round at a time, until setup is met or a round finds nothing left to swap. Clock cells, flops and
+# hold buffers keep their flavour. A swap that leaves a hold miss at FF which was not there before
+# is taken back. On run route2, sign-off read -62.0 ps at SS after routing.
+# Extraction alters the database it runs on (the router's patches go), so it runs in a session of
+# its own on the routed database, and this one only reads its SPEF.
+set extract_script $results/6_eco_extract.tcl
+set extract [open $extract_script w]
+puts $extract "read_db $results/5_route.odb"
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  puts $extract "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+}
+puts $extract "define_process_corner -ext_model_index 0 X"
+puts $extract "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+puts $extract "write_spef $results/6_eco.spef"
+close $extract
+if {[catch {exec openroad -exit -no_init -threads 1 $extract_script >& $::env(LOGS)/6_eco_extract.log} message]} {
+  flow_fail "extraction for the ECO failed: $message"
+}
+if {![file size $results/6_eco.spef]} {
+  flow_fail "extraction for the ECO wrote an empty SPEF"
+}
+set report [open $reports/eco.txt w]
+read_corner_libraries
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_DIR)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+# The SPEF names its own hierarchy divider; flat instance names here contain "/".
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $results/6_eco.spef] 1]
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/6_eco.spef
+}
+sta::set_path_divider /
+report_slack $report routed
+
+proc swappable {inst} {
+  set name [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_L $name] || [regexp {^(SDF|DFF|ICG|TIE|TAP|FILL|DECAP)} $name]} {
+    return 0
+  }
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+proc path_insts {end} {
+  set insts {}
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
+    lappend insts [sta::sta_to_db_inst [$pin instance]]
+  }
+  return [lsort -unique $insts]
+}
+proc hold_misses {} {
+  set misses [dict create]
+  foreach end [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    dict set misses [get_full_name [get_property $end endpoint]] $end
+  }
+  return $misses
+}
+set hold_before [hold_misses]
+set swapped [dict create]
+for {set round 1} {$round <= 8} {incr round} {
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  set count 0
+  foreach end $ends {
+    foreach inst [path_insts $end] {
+      if {[dict exists $swapped $inst] || ![swappable $inst]} continue
+      set twin [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
+      if {$twin eq "NULL"} continue
+      dict set swapped $inst [$inst getMaster]
+      $inst swapMaster $twin
+      incr count
+    }
+  }
+  puts $report [format "eco_round %d failing_endpoints %d swapped %d setup_slow_ps %.1f" $round [llength $ends] $count \
+    [worst_slack -max -corner slow]]
+  if {!$count} break
+}
+set restored 0
+dict for {endpoint end} [hold_misses] {
+  if {[dict exists $hold_before $endpoint]} continue
+  foreach inst [path_insts $end] {
+    if {[dict exists $swapped $inst]} {
+      $inst swapMaster [dict get $swapped $inst]
+      dict unset swapped $inst
+      incr restored
+    }
+  }
+}
+puts $report "eco_cells_swapped_to_slvt [dict size $swapped]"
+puts $report "eco_swaps_taken_back_for_hold $restored"
+report_slack $report eco
+close $report
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 > $reports/eco_setup.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end >> $reports/eco_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -format end > $reports/eco_hold.rpt
 
 # FILL
 # Each threshold flavour has its own implant, so both flavours of filler and decap are offered.
