@@ -52,7 +52,7 @@ puts $report "hold_buffers_on_sram_inputs $sram_hold_buffers"
 unset_case_analysis [get_ports scan_en]
 repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 set fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 puts $report "scan_en_port_fanout $fanout"
@@ -89,7 +89,9 @@ foreach inst $hold_cells {
 }
 puts $report "hold_buffers_kept_through_setup_repair [llength $hold_cells]"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 80 -verbose
-detailed_placement
+# Repair may drop a long-wire buffer over an SRAM, further than the default 500 sites and 100 rows
+# from a free site (run route3 stopped here on u_in_buffer/u_ib2/wire21448).
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
