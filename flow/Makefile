@@ -178,7 +178,7 @@ $(STAMPS)/scan.hash: FORCE $(SCAN_INPUTS)
 $(RESULTS)/2_2_scan.odb: $(STAMPS)/scan.hash
 	$(TIME) -o $(LOGS)/2_2_scan.time $(OPENROAD) scripts/scan_swap.tcl > $(LOGS)/2_2_scan.log 2>&1 || { tail -20 $(LOGS)/2_2_scan.log; exit 1; }
 
-PDN_INPUTS := $(RESULTS)/2_2_scan.odb scripts/pdn.tcl $(SCRIPT_LIB)
+PDN_INPUTS := $(RESULTS)/2_2_scan.odb scripts/pdn.tcl scripts/grid.tcl $(SCRIPT_LIB)
 $(STAMPS)/pdn.hash: FORCE $(PDN_INPUTS)
 	$(call stamp,$(PDN_INPUTS),)
 
@@ -232,7 +232,7 @@ $(STAMPS)/drt.hash: FORCE $(DRT_INPUTS)
 $(RESULTS)/5_route.odb: $(STAMPS)/drt.hash
 	$(TIME) -o $(LOGS)/5_2_route.time openroad -exit -no_init -threads $(ROUTE_THREADS) scripts/detail_route.tcl > $(LOGS)/5_2_route.log 2>&1 || { tail -20 $(LOGS)/5_2_route.log; exit 1; }
 
-FINAL_INPUTS := $(RESULTS)/5_route.odb scripts/final.tcl $(SCRIPT_LIB)
+FINAL_INPUTS := $(RESULTS)/5_route.odb scripts/final.tcl scripts/grid.tcl $(SCRIPT_LIB)
 $(STAMPS)/final.hash: FORCE $(FINAL_INPUTS)
 	$(call stamp,$(FINAL_INPUTS),)
 

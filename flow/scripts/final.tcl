@@ -5,45 +5,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # POWER GRID
-# The grid is laid again from its definitions below. No signal runs above M7 and the layers
+# The grid is laid again from its definitions (grid.tcl). No signal runs above M7 and the layers
 # up to M7 come out as the floorplan stage laid them, so the routing stands; a change to the M8 mesh
 # thus reaches a routed database. Run route3 was placed and routed on the earlier mesh, whose M8
 # straps lay between the M6 straps.
-# M1/M2 rails, sparse M5/M6 straps, M7 straps under the M9 straps, and an M8/M9 mesh with the
-# block's supply pins on M9. Each via layer gets a cut pitch of its own. V6 cuts need 45 nm of space,
-# and at 0.288 um the M7 straps take the kit's bar vias, which span the strap as its V6 rules ask.
-# V7 cuts need 45 nm and V8 cuts 57 nm. On run route1 one M6-to-M9 stack at a single pitch broke
-# V8.S.1-2, and its M7 landing pads, as wide as the M9 strap, broke M7.W.2.
-# Each M8 strap lies over an M6 strap of its own net, so that V6 and V7 stack where M7 crosses it.
-# With the M8 straps between M6 straps (run route2), current from an M6 crossing ran up to 10.8 um
-# along the 0.288 um M7 strap to reach M8, and static drop read 4.35 % on VSS; laid over route2's
-# routed database, this mesh read 2.32 % on VDD and 2.73 % on VSS.
-proc define_grids {halo} {
-  set_voltage_domain -name CORE -power VDD -ground VSS
-  define_pdn_grid -name core -voltage_domains CORE -pins M9
-  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-  add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.912 -pitch 21.6 -offset 4.656
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 10.657 -nets VDD
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 21.841 -nets VSS
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-  add_pdn_connect -grid core -layers {M1 M2}
-  add_pdn_connect -grid core -layers {M2 M5}
-  add_pdn_connect -grid core -layers {M5 M6}
-  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-  add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
-  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-  # M5 straps across each SRAM's M4 supply pins, tied to the M6 straps above.
-  define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 -halo [list $halo $halo $halo $halo]
-  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
-  add_pdn_connect -grid sram -layers {M4 M5}
-  add_pdn_connect -grid sram -layers {M5 M6}
-}
+source $::env(FLOW_DIR)/scripts/grid.tcl
 pdngen -ripup
-define_grids $::env(MACRO_HALO)
+define_grids $::env(MACRO_HALO) over
 pdngen
 # Cells added since the floorplan stage join the supplies here.
 global_connect
