@@ -109,7 +109,7 @@ reports; a dash means the stage was not reached.
    * - route2
      - b7cdc97
      - 3
-     - routed GDS from a clean clone, sign-off by group (slack, clocks, electrical, rtl, drc)
+     - routed GDS from a clean clone; sign-off by group, then the whole run (SIGNOFF FAIL, 23 passed, ir failed)
      - 138,601 placed
      - 19,091
      - -62.0
@@ -128,3 +128,14 @@ reports; a dash means the stage was not reached.
      - +4.7 (FF, function)
      - -
      - route2_lanes3.rst
+   * - route2e
+     - 8552d14 (final stage) on route2
+     - 3
+     - route2's routing through the grid and setup ECO stage, whole sign-off run (SIGNOFF OPEN, 24 passed)
+     - 138,601 placed
+     - 19,091
+     - -52.3 (output), -46.0 (internal)
+     - -0.13
+     - -4.5 (FF, both modes)
+     - 0
+     - route2e_lanes3.rst

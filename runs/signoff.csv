@@ -10,11 +10,11 @@ dojran_qrd,core_area_um2,53485.3
 dojran_qrd,die_area_um2,55532.3
 dojran_qrd,excepted_endpoints,3030
 dojran_qrd,exceptions,16
-dojran_qrd,hold_slack_ns,-0.004518
+dojran_qrd,hold_slack_ns,-0.004515
 dojran_qrd,max_delays_ns,15.889
 dojran_qrd,period_ns,0.889
-dojran_qrd,power_mw,77.1992
-dojran_qrd,setup_slack_ns,-0.062022
+dojran_qrd,power_mw,77.2089
+dojran_qrd,setup_slack_ns,-0.05231
 dojran_qrd,synth_cells,122489
 dojran_qrd,timed_endpoints,69724
 dojran_qrd,wire_length_um,1.19371e+06

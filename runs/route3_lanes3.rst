@@ -1,0 +1,92 @@
+route3: synthesis buffers kept, ungated flops balanced, grid and setup ECO after routing
+========================================================================================
+
+Run route3 is ``make signoff`` in the clone that built route2 (8 threads,
+detailed routing at 14). The stages whose inputs were unchanged since
+route2 (synthesis, floorplan, scan swap, power grid) were taken over by
+their content stamps; placement and everything after it ran anew. The
+stages up to detailed routing ran from commit 1a53759, the final stage
+from commit 8552d14, which changed only the final stage's script. The RTL
+is that of commit 04aa52d.
+
+Changes from route2
+-------------------
+
+- Synthesis buffers kept (commit fac3bf0). Run keepbuf showed that
+  removing them cost 7,045 extra hold buffers and 50 ps of setup after
+  the tree.
+- Ungated flops off the mean (tree stage). Each ungated flop clocked more
+  than 30 ps from the core flops' mean at SS gets a buffer of its own
+  beside it, fed from the ungated net whose measured arrival comes
+  nearest the mean, up to four nets tried. In route2 the core reset
+  synchronizer hung on a copy of a long-wire buffer and was clocked
+  137.8 ps late (port skew 116 ps, m_axis_tvalid -52 ps).
+- Leaf drivers far from compact sinks move to their sinks' centre (route2's
+  skid-gate leaf spanned 95.6 um with its driver, 260 ps of clock-pin
+  slew).
+- Global-route electrical repair keeps 20 % of slew in hand (route2 read
+  0.426 ns on loads that the estimate put under 0.32 ns).
+- Final stage: the power grid is laid again with each M8 strap over an M6
+  strap of its own net, and a setup ECO swaps LVT cells on failing paths
+  at SS to their SLVT twins, on wires extracted as sign-off extracts them.
+
+Placement
+---------
+
+Placement took 1,763 s (route2, with the buffers removed: 524 s) and
+gave the same database as run keepbuf: 123,224 placed cells, setup WNS
+-0.8 ps at SS with ideal clocks, 56.0 % utilization, 2 SLVT cells.
+
+Clock trees
+-----------
+
+The leaf split cut 29 nets and moved 2 leaf drivers to their sinks. The
+APB mux's core_clk input moved from 797.1 ps to a trunk net at 285.7 ps
+(shift offset estimate +24.9 ps). The new step gave three groups of
+ungated flops a buffer of their own, each tried on up to four source
+nets, with the core mean at 443.4 ps at SS (placement estimate, clock
+wires as M5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - arrival before
+     - tries (measured)
+     - kept
+   * - u_sequencer/engine_busy
+     - 487.6 ps
+     - 472.6, 441.4
+     - 441.4 ps (454.5 ps once the later groups moved)
+   * - u_core_reset_sync/stage1, stage2
+     - 505.6 ps
+     - 511.1, 499.2, 394.8, 376.7
+     - 394.8 ps (-48.6 ps from the mean)
+   * - g_lane[2].u_lane slot_copy, head_copy, busy_copy
+     - 484.9 ps
+     - 474.3, 429.8
+     - 429.8 ps
+
+The estimate of each source (driver arrival, 20 ps for the buffer, 0.2 ps
+a micron of wire) missed the measured arrival by 4 to 123 ps, worst for
+the reset synchronizer, which sits in the pocket between the north SRAMs
+far from any ungated net at the right time. It lands 48.6 ps early,
+still outside the 44.5 ps that sign-off allows port registers; a delay
+chain from a near, early net would place it better.
+
+After the tree, setup at SS was -121.4 ps (TNS -9.66 ns) before repair and
+-51.6 ps (-1.17 ns) after it; hold repair at SS and FF needed 3,191
+buffers (keepbuf: 2,906; route2: 9,951), ending at +5.4 ps (SS) and
++4.7 ps (FF). Shift-mode hold repair needed 268 buffers, from -95.2 ps
+at SS and -52.8 ps at FF. The stage took 1,385 s, shift 109 s.
+
+Global route
+------------
+
+The first global-route stage repaired setup (642 endpoints; 1,984 cells
+moved to SLVT) and then hold (2,236 endpoints, 1,269 buffers, ending at
++10.0 ps), and stopped in the legalization after it: one long-wire buffer
+of electrical repair, u_in_buffer/u_ib2/wire21448, lay more than 500
+sites and 100 rows from a free site (DPL-0036). The stage took 63
+minutes. Commit 1c3e0f3 legalizes with up to 2,000 sites and 400 rows,
+as the tree stage does, and the stage was run again.

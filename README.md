@@ -24,26 +24,30 @@ that decided something are recorded in `runs/`.
 
 ## Targets and results
 
-The block is **not signed off**. Run route2 rebuilt the frozen RTL from a
-clean checkout with the fixes that run route1's sign-off called for (the
-power grid's via stacks, tie cells, port buffers, clock leaves, the APB
-test clock, flat arrays in synthesis) and reached a routed GDS. The
-whole `signoff run --record` on route2 ended SIGNOFF FAIL with 23 checks
-passed (LVS, routing, gatesim, power, rtl and DRC among them); IR drop
-failed (4.35 % against 3 %, not on the pending list when it ran, listed
-since); setup at SS, hold at FF by 4.5 ps, slew behind placement's
-repair buffers, clock-pin slew, the reset synchronizer's port skew and
-the mutants were open as listed. The misses stand in `signoff/pending`
-with their figures. Each figure below names its run and commit; route2
-was built by commit b7cdc97, route1 by 85ac1bd.
+The block is **not signed off**; its latest sign-off verdict is
+**SIGNOFF OPEN**: every check that fails stands on the pending list.
+Run route2 rebuilt the frozen RTL from a clean checkout (commit b7cdc97)
+to a routed GDS; its whole `signoff run --record` ended SIGNOFF FAIL
+with 23 checks passed, because IR drop failed (4.35 % against 3 %). The
+final stage now lays the power grid again with each M8 strap over an M6
+strap of its net and swaps LVT cells on failing setup paths to their
+SLVT twins. Run route2e took route2's routed database through that stage
+(commit 8552d14); its whole run ended SIGNOFF OPEN with 24 checks passed
+(IR drop 2.73 %, DRC, LVS, routing, gatesim, power, rtl among them),
+and open: setup at SS by 46.0 ps and on two output paths by 52.3 ps,
+hold at FF by 4.5 ps, slew behind placement's repair buffers, clock-pin
+slew, the reset synchronizer's port skew, and the mutants. Run route3,
+a rebuild with the synthesis buffers kept and new tree and global-route
+steps, has reached global routing (runs/route3_lanes3.rst). Each figure
+below names its run and commit; route1 was built by commit 85ac1bd.
 
 | target | measured | run, commit |
 |---|---|---|
 | throughput at least 51.0 M pairs/s | 52.52 M pairs/s | bench workload, 04aa52d |
 | bit exact with output ready low on a quarter of cycles | bit exact, 52.37 M pairs/s | bench ready, 04aa52d |
-| core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | **missed**: in route1, sign-off read setup -46.8 ps at SS on 198 of 34,160 endpoints (-3.36 ns in all), +88.9 ps at TT, +153.3 ps at FF, shift +3.93 ns; route2 ended global-route repair at -112.0 ps at SS (-0.74 ns, placement-based estimate) ; sign-off on route2 reads -62.0 ps at SS on 62 of 34,158 endpoints (-0.69 ns), and -52.3 ps on 2 output paths (u_core_reset_sync to m_axis_tvalid); TT and FF pass | signoff timing on route1, 85ac1bd, and on route2, b7cdc97 |
+| core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | **missed**: sign-off on route2e reads -46.0 ps at SS on 6 of 34,158 endpoints (-0.13 ns in all; m_axis_tready to the output packer's out-gate enable) and -52.3 ps on 2 output paths (u_core_reset_sync to m_axis_tvalid); TT and FF pass. Route2 read -62.0 ps on 62 endpoints (-0.69 ns) before the setup ECO, route1 -46.8 ps on 198 (-3.36 ns) | whole signoff runs on route2e (route2's routing through the final stage of 8552d14) and route2, b7cdc97; route1, 85ac1bd |
 | placed WNS within 5 % of the period (-45 ps) | met at placement: +17.9 ps with ideal clocks (+7.0 ps in place4) | route2, b7cdc97 |
-| hold 8 ps at FF, every mode | **missed** in route1: function -6.9 ps at FF (16 endpoints, SRAM write data), shift -369 ps at SS (into the APB bridge). In route2 the shift skew behind the clock mux is gone (256 shift hold buffers against 3,858), and global-route repair ended at +0.6 ps at FF ; sign-off on route2 reads -4.5 ps at FF in both modes (3 function and 6 shift endpoints), SS and TT pass | signoff timing on route1, 85ac1bd, and on route2, b7cdc97 |
+| hold 8 ps at FF, every mode | **missed**: route2 and route2e read -4.5 ps at FF in both modes (3 function and 6 shift endpoints, u_sequencer done_job to pair_chunk); SS and TT pass. Route1 read -6.9 ps at FF in function and -369 ps at SS in shift (into the APB bridge), which the APB test clock's balancing removed | whole signoff runs on route2e and route2, b7cdc97; route1, 85ac1bd |
 | about 51,000 placed cells (ceiling 102,000) | **missed**: 138,601 placed in route2's final layout (122,370 before the tree), 132,656 in route1's | size check on route2, b7cdc97; route1, 85ac1bd |
 | LANES within 3 to 5, nearest 51,000 cells | 3 | syn1, 9f243a7 |
 | outline 1.4:1, 53 % starting utilization | route2: die 279.4 x 198.7 um, core 275.1 x 194.4 um (1.42:1), 53.0 % at floorplan, 59.3 % final | size check on route2, b7cdc97 |
@@ -52,10 +56,10 @@ was built by commit b7cdc97, route1 by 85ac1bd.
 | full scan, 16 balanced chains | 15,992 scan flops in 16 chains of 999 to 1,000 (42.6 mm of scan wire), scan ports buffered; the shift simulation of the final netlist passes | route2, b7cdc97 |
 | at least 85 % of flops behind clock gates | 99.49 % (15,920 of 16,002 flops) in the final netlist | route2, b7cdc97 |
 | one flop on the 512-bit bus | 513 of 513 bits through exactly one flop | route2, b7cdc97 |
-| clock-pin slew and port-register skew | **missed**: route2 slew 259.8 ps at TT on 42 of 16,002 clock pins (60 ps allowed); port registers up to 116.3 ps from the mean at SS (the core reset synchronizer, 4 of 809 over 44.5 ps); shift port skew now passes (655 ps in route1) | signoff clocks on route2, b7cdc97 |
-| static IR drop at most 3 % | **missed** in route2: VDD 3.25 % (22.8 mV), VSS 4.35 % (30.4 mV) at 77.2 mW on the bench workload, 2.5 mW for each SRAM, fed over the M9 pins, worst among the north SRAMs; route1 read 1.47 % (10.3 mV) on the grid without M7 straps | whole signoff run on route2, b7cdc97; signoff layout on route1, 85ac1bd |
-| slew, capacitance and port buffers | **missed** in route1: slew on 166 pins at SS, up to 1.1 ns, behind a tie cell; 13 ports without a buffer. route2 gives each constant load its own tie (134 ties) and buffers every switching port (1,374 and 32 scan ports) ; sign-off on route2: every port buffered (passes), slew on 98 pins at SS up to 0.426 ns, behind BUFx2 cells from placement's repair in lane 1 | signoff timing on route1, 85ac1bd, and on route2, b7cdc97 |
-| routing clean, DRC, LVS | route2: **DRC passes** (the kit's deck on 112 of the die's 560 windows, rules that stock blocks also break left aside), router 0 violations, and in the whole run routing and LVS pass; route1: routing passes, LVS passes, DRC failed on V8 spacing (16,064) and M7 width (99) in the grid's via stacks | signoff decks and the whole run on route2, b7cdc97; signoff layout and decks on route1, 85ac1bd |
+| clock-pin slew and port-register skew | **missed**: route2 and route2e, slew 259.8 ps at TT on 42 of 16,002 clock pins (60 ps allowed); port registers up to 116.2 ps from the mean at SS (the core reset synchronizer, 4 of 809 over 44.5 ps); shift port skew passes (655 ps in route1). Run route3's tree stage gives such ungated flops a buffer of their own: -48.6 ps from the mean on its placement estimate | whole signoff runs on route2e and route2, b7cdc97; route3's tree stage, 1a53759 |
+| static IR drop at most 3 % | **met** on route2e: VDD 2.32 % (16.2 mV), VSS 2.73 % (19.1 mV) at 77.2 mW on the bench workload, 2.5 mW for each SRAM, fed over the M9 pins, with each M8 strap over an M6 strap of its net. Route2's mesh read 3.25 % and 4.35 % (failed), route1 1.47 % | whole signoff runs on route2e (final stage of 8552d14) and route2, b7cdc97; route1, 85ac1bd |
+| slew, capacitance and port buffers | **missed**: route2e slew on 84 pins at SS (68 TT, 107 FF) up to 0.426 ns against 0.32 ns, behind BUFx2 cells from placement's repair in lane 1 (route2: 98 pins); no capacitance over; every switching port buffered (passes). Route1 had 166 pins up to 1.1 ns behind a tie cell and 13 unbuffered ports | whole signoff runs on route2e and route2, b7cdc97; route1, 85ac1bd |
+| routing clean, DRC, LVS | **pass** on route2e (with the new M8 mesh) and route2: the kit's deck on 112 of the die's 560 windows, rules that stock blocks also break left aside; router 0 violations; LVS and routing pass. Route1 failed DRC on V8 spacing (16,064) and M7 width (99) in the grid's via stacks | whole signoff runs on route2e and route2, b7cdc97; route1, 85ac1bd |
 | LANES = 3, 4, 5 run 128/L and 64/L lane cycles per exact and update | LANES 3 and 4 pass; **LANES 5 exact missed**: 28.363 against 25.6 | lanes check, 04aa52d |
 | mutants: 26 of 30 over all modules, 14 of 20 in control | **missed**: 25 of 30; control 17 of 20 | mutants, 04aa52d |
 | coverage of lines and branches at least 90 % | 100 % and 99.0 % | coverage, 04aa52d |
@@ -63,7 +67,7 @@ was built by commit b7cdc97, route1 by 85ac1bd.
 | final netlist equal to the synthesized one, and to the RTL | equivalence passes with scan_en and scan_mode at 0 (route1); **rtl failed** in route1 on 251 registers, which were false differences: synthesis had renamed the flops of unpacked arrays, and route2 synthesizes them as flat registers ; sign-off on route2 proves all registers' next states equal to the RTL (7 of 51,137 compare points rest on 20,000 random cycles) | signoff logic on route1, 85ac1bd; signoff rtl on route2, b7cdc97 |
 
 Runs named here are recorded in `runs/` (syn1, place4, route1, route2,
-keepbuf) or are the CI steps of the same names run on the commit given.
+keepbuf, route2e, route3) or are the CI steps of the same names run on the commit given.
 The cell ceiling of 102,000 is the specification's. Timing through the
 SRAMs rests on the typical-only view of fakeram7_64x256 with a 10 %
 derate either way, so those paths are estimates.
@@ -89,7 +93,9 @@ What stands now:
   gated clock with buffered scan ports, clock trees with the SRAMs on the
   register tree, latency balancing, split clock leaves and the APB test
   clock balanced for shift, hold repair at FF in both modes, the scan
-  enable's buffer tree, global and detailed routing, fill and the GDS.
+  enable's buffer tree, global and detailed routing, the power grid laid
+  again with the M8 mesh over the M6 straps, a setup ECO by threshold
+  swap on extracted wires, fill and the GDS.
   CI runs the flow through placement with the floorplan and shares checks
   and `signoff run --early`.
 - `make signoff` from a clean clone (run route2): the flow to GDS and the
@@ -100,12 +106,16 @@ What stands now:
 
 Open, each with its figure above or in `runs/`:
 
-- IR drop: 4.35 % on VSS in route2 against 3 % (route1 1.47 %). The
-  current from each M6 crossing reaches the M8 mesh along up to 10.8 um
-  of the 0.288 um M7 straps; with M7's resistance cut to a quarter in a
-  copy of sign-off's IR script the drop read 2.79 % (runs/route2_lanes3.rst).
-  A grid with the M8 straps over M6 straps of the same net has not been
-  built yet.
+- The route2e database is route2's routing with the final stage's grid
+  and setup ECO; the tree and global-route changes since (ungated flops
+  balanced, leaf drivers moved to their sinks, slew margin, wider
+  legalization) have not reached a routed, signed-off database. Run
+  route3's global-route stage failed once on legalization (fixed in
+  commit 1c3e0f3) and was run again; see runs/route3_lanes3.rst.
+- The floorplan stage still lays the M8 mesh between the M6 straps, on
+  which route2 and route3 were placed and routed, and the final stage
+  lays it again over them; the next full run can lay the final mesh at
+  the floorplan.
 - Size. The placed count is 2.4 times the planned 51,000 cells and above
   the specification's ceiling of 102,000, and the clock tree and hold
   repair add 10,000 to 16,000 cells more. Most of it is in the lanes'
