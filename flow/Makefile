@@ -242,9 +242,11 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.hash
 # GDS
 # KLayout streams the DEF with the cells' GDS. The SRAM abstract has no layout, so it stays an empty cell.
 OBJECTS := $(RUN)/objects
+# The final stage's ECO uses RVT cells besides LVT and SLVT.
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 PYTHON_EXE ?= python3
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb

@@ -68,7 +68,7 @@ wires as M5):
      - 429.8 ps
 
 The estimate of each source (driver arrival, 20 ps for the buffer, 0.2 ps
-a micron of wire) missed the measured arrival by 4 to 123 ps, worst for
+a micron of wire) missed the measured arrival by 7 to 123 ps, worst for
 the reset synchronizer, which sits in the pocket between the north SRAMs
 far from any ungated net at the right time. It lands 48.6 ps early,
 still outside the 44.5 ps that sign-off allows port registers; a delay
