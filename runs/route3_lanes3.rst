@@ -90,3 +90,46 @@ of electrical repair, u_in_buffer/u_ib2/wire21448, lay more than 500
 sites and 100 rows from a free site (DPL-0036). The stage took 63
 minutes. Commit 1c3e0f3 legalizes with up to 2,000 sites and 400 rows,
 as the tree stage does, and the stage was run again.
+
+The second global-route stage (commit 1c3e0f3) ran through in 3,905 s.
+The scan enable's tree left 5 pins on its port. Global routing converged
+to zero overflow with 1,383,751 um of wire (route2: 1,442,864 um). Setup
+repair ran with the tree stage's 3,459 hold buffers held, of which 175
+lead to SRAM inputs (route2: 10,207 and 3,044); hold repair added 1,269
+buffers and the legalization after it placed all 133,885 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, flow's estimate
+     - route2 after repair
+     - route3 placement estimate
+     - route3 global route
+     - route3 after repair
+   * - setup WNS at SS
+     - -112.0 ps
+     - -97.4 ps
+     - -168.2 ps
+     - -57.4 ps
+   * - setup TNS at SS
+     - -0.74 ns
+     - -2.67 ns
+     - -13.38 ns
+     - -0.33 ns
+   * - hold WNS at FF
+     - +0.6 ps
+     - -51.8 ps
+     - -56.4 ps
+     - +4.7 ps
+   * - hold WNS at SS
+     - +10.0 ps
+     - -46.4 ps
+     - -40.3 ps
+     - +10.2 ps
+
+.. image:: img/route3_congestion.png
+   :width: 560
+   :alt: Global-route congestion of run route3
+
+The congestion map is hottest in the 512-bit bus band at mid-height and
+over the SRAMs, as in route2; no tile overflows.
