@@ -41,6 +41,10 @@ if {![file readable $database]} {
 }
 read_db $database
 read_libraries
+# The final stage's hold ECO uses RVT cells; their SS view is read too.
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+  read_liberty [lindex [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_RVT_SS_nldm_*]] 0]
+}
 read_constraints [setting CLOCKS_SDC $::env(FLOW_DIR)/constraints/func.sdc]
 set_parasitics
 # The latency walk is sign-off's own, so the mean and the port registers match its figures.

@@ -55,12 +55,12 @@ foreach corner {slow fast} {
 sta::set_path_divider /
 report_slack $report routed
 
-proc swappable {inst} {
+proc swappable {inst {hold_buffers 0}} {
   set name [[$inst getMaster] getName]
   if {![string match *_ASAP7_75t_L $name] || [regexp {^(SDF|DFF|ICG|TIE|TAP|FILL|DECAP)} $name]} {
     return 0
   }
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+  if {!$hold_buffers && [regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
     return 0
   }
   foreach iterm [$inst getITerms] {
@@ -119,6 +119,59 @@ dict for {endpoint end} [hold_misses] {
 }
 puts $report "eco_cells_swapped_to_slvt [dict size $swapped]"
 puts $report "eco_swaps_taken_back_for_hold $restored"
+
+# HOLD ECO BY THRESHOLD SWAP
+# An RVT cell is slower than its LVT twin, with the same footprint and pins. LVT cells on data paths
+# that miss hold at FF, hold buffers included, move to RVT a round at a time; a swap on the path of a
+# setup miss at SS that was not there before is taken back and not tried again. On run route2e,
+# sign-off read -4.5 ps of hold at FF on 3 endpoints in function mode and 6 in shift.
+read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+# The SIMPLE group has two releases at FF; the earlier one, which sign-off reads, is taken.
+foreach {corner process} {slow SS fast FF} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty -corner $corner [lindex [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_RVT_${process}_nldm_*]] 0]
+  }
+}
+proc setup_misses {} {
+  set misses [dict create]
+  foreach end [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    dict set misses [get_full_name [get_property $end endpoint]] $end
+  }
+  return $misses
+}
+set setup_before [setup_misses]
+set slowed [dict create]
+set blocked [dict create]
+for {set round 1} {$round <= 6} {incr round} {
+  set ends [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  set count 0
+  foreach end $ends {
+    foreach inst [path_insts $end] {
+      if {[dict exists $slowed $inst] || [dict exists $blocked $inst] || ![swappable $inst 1]} continue
+      set twin [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _R]]
+      if {$twin eq "NULL"} continue
+      dict set slowed $inst [$inst getMaster]
+      $inst swapMaster $twin
+      incr count
+    }
+  }
+  set restored 0
+  dict for {endpoint end} [setup_misses] {
+    if {[dict exists $setup_before $endpoint]} continue
+    foreach inst [path_insts $end] {
+      if {[dict exists $slowed $inst]} {
+        $inst swapMaster [dict get $slowed $inst]
+        dict unset slowed $inst
+        dict set blocked $inst 1
+        incr restored
+      }
+    }
+  }
+  puts $report [format "hold_eco_round %d failing_endpoints %d swapped %d taken_back %d hold_fast_ps %.1f" $round \
+    [llength $ends] $count $restored [worst_slack -min -corner fast]]
+  if {!$count} break
+}
+puts $report "eco_cells_swapped_to_rvt [dict size $slowed]"
 report_slack $report eco
 close $report
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 > $reports/eco_setup.rpt
@@ -126,8 +179,8 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -format end > $reports/eco_hold.rpt
 
 # FILL
-# Each threshold flavour has its own implant, so both flavours of filler and decap are offered.
-filler_placement [concat {*}[lmap flavour {L SL} {list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour DECAPx1_ASAP7_75t_$flavour DECAPx2_ASAP7_75t_$flavour DECAPx4_ASAP7_75t_$flavour DECAPx6_ASAP7_75t_$flavour DECAPx10_ASAP7_75t_$flavour}]]
+# Each threshold flavour has its own implant, so each flavour of filler and decap is offered.
+filler_placement [concat {*}[lmap flavour {L SL R} {list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour DECAPx1_ASAP7_75t_$flavour DECAPx2_ASAP7_75t_$flavour DECAPx4_ASAP7_75t_$flavour DECAPx6_ASAP7_75t_$flavour DECAPx10_ASAP7_75t_$flavour}]]
 global_connect
 check_placement -verbose
 

@@ -14,13 +14,19 @@ jobs=4
 mkdir -p "$out"
 
 # CELL MODELS
-# The kit's Verilog models exist for RVT only, so the LVT and SLVT cells are modelled from their
-# Liberty functions by yosys. Clock gates have no function there and use the project's own model.
+# The kit's Verilog models exist for RVT only, so the LVT and SLVT cells, and the RVT cells of the
+# final stage's hold ECO alike, are modelled from their Liberty functions by yosys. Clock gates have
+# no function there and use the project's own model. The models are made again when the list of
+# Liberty files changes.
 cell_models() {
-  local models=$out/cells lib copy reads=""
-  [ -s "$models/cells.v" ] && return 0
+  local models=$out/cells lib copy reads="" libs
+  libs=$(ls "$platform"/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT,RVT}_TT_nldm_2* 2>&1)
+  if [ -s "$models/cells.v" ] && [ "$libs" = "$(cat "$models/libs.txt" 2>/dev/null)" ]; then
+    return 0
+  fi
+  rm -f "$models/cells.v"
   mkdir -p "$models/lib"
-  for lib in "$platform"/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_TT_nldm_2*; do
+  for lib in "$platform"/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT,RVT}_TT_nldm_2*; do
     [ -f "$lib" ] || { echo "missing Liberty file $lib"; return 1; }
     copy=$models/lib/$(basename "$lib" .gz)
     case $lib in
@@ -34,6 +40,7 @@ cell_models() {
     return 1
   fi
   mv "$models/cells.new.v" "$models/cells.v"
+  echo "$libs" > "$models/libs.txt"
 }
 
 # Clock gates of other sizes or flavours are renamed copies of the ICGx1 model. Cells without
