@@ -110,3 +110,20 @@ clock is late (the reset synchronizer's) and an input-to-clock-gate path
 that starts at a port; the slews, clock pins and port skew are route2's
 tree and placement, which the tree and global-route changes of commit
 1a53759 address in run route3 (runs/route3_lanes3.rst).
+
+Hold ECO, judged by the flow only
+---------------------------------
+
+Commit fff2f31 adds a hold ECO to the final stage: LVT cells on data
+paths that miss hold at FF, hold buffers included, move to their RVT
+twins (same footprint and pins), and a swap behind a new setup miss at
+SS is taken back. Run on route2's routed database in a scratch folder
+(not signed off), it swapped 16 cells, among them the hold buffers of
+sign-off's worst hold path (u_sequencer/done_job[1] to pair_chunk[1]),
+took none back, and moved the flow's hold estimate from -11.4 to -5.9 ps
+at FF and from -17.3 to -4.5 ps at SS; the two endpoints left have no
+LVT cell on their path. The GDS streamed with the RVT library, and the
+scan shift test built its RVT models; a partial sign-off run on it
+(slack, electrical, ir, lvs, drc) was stopped after five minutes to
+leave memory to route3's detailed routing, so no sign-off figure exists
+for it.
