@@ -289,7 +289,9 @@ puts $report "apb_test_clock_delay_buffers_removed $removed_delay"
 # arrival at SS lies more than 30 ps from the core mean get a buffer of their own beside them, fed
 # from the ungated net whose estimated arrival there comes nearest the mean (the net's driver output,
 # 20 ps for the buffer and 0.2 ps a micron of wire to it). The estimate is then measured, and up to
-# three more nets are tried with its error taken off; the nearest result stays.
+# three more nets are tried with its error taken off. The latest result that is not late stays (or,
+# if all are late, the least late), and an early one gets delay buffers. On run route3's tree, without the delay buffers, the reset synchronizer
+# came out 48.6 ps early.
 proc ungated_nets {block} {
   set found {}
   set pending [list [[$block findBTerm clk] getNet]]
@@ -342,6 +344,7 @@ foreach entry [ungated_nets $block] {
   }
 }
 set ungated_buffers 0
+set ungated_delays 0
 set movers {}
 set group_nets [lmap group $groups {lindex $group 0}]
 set group_names [lmap net $group_nets {$net getName}]
@@ -396,7 +399,10 @@ foreach group $groups {
     set measured [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     puts $report [format "ungated_try %s source %s estimate_ps %.1f measured_ps %.1f" [$buffer getName] \
       [$source getName] $estimate $measured]
-    if {![llength $kept] || abs($measured - $core_mean) < abs([lindex $kept 1] - $core_mean)} {
+    # Early results win over late ones, since delay buffers mend them below.
+    set early [expr {$measured <= $core_mean + 10.0}]
+    if {![llength $kept] || ($early && ($measured > [lindex $kept 1] || [lindex $kept 1] > $core_mean + 10.0)) \
+        || (!$early && [lindex $kept 1] > $core_mean + 10.0 && $measured < [lindex $kept 1])} {
       set kept [list $source $measured]
     }
     if {abs($measured - $core_mean) <= 15.0} break
@@ -409,6 +415,30 @@ foreach group $groups {
   set input [$buffer findITerm A]
   $input disconnect
   $input connect $source
+  # An early result is brought up to the mean by delay buffers between the source and the group's
+  # buffer, one at a time and each measured, up to eight.
+  set chain 0
+  while {$core_mean - $measured > 10.0 && $chain < 8} {
+    incr chain
+    incr ungated_delays
+    set upstream [$input getNet]
+    set delay [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_delay$chain"]
+    set delay_net [odb::dbNet_create $block "[$buffer_net getName]_delay$chain"]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $upstream
+    [$delay findITerm Y] connect $delay_net
+    $input disconnect
+    $input connect $delay_net
+    set input [$delay findITerm A]
+    $delay setLocation $cx $cy
+    $delay setPlacementStatus PLACED
+    estimate_parasitics -placement
+    sta::arrivals_invalid
+    sta::worst_slack_cmd max
+    set times [lmap mover $far {arrival [iterm_pin [lindex $mover 0]] core_clk slow}]
+    set measured [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $report [format "ungated_delay %s buffers %d measured_ps %.1f" [$buffer getName] $chain $measured]
+  }
   foreach mover $far {
     lassign $mover iterm at
     lappend movers [list $iterm $at [$net getName] [$source getName] $measured]
@@ -437,7 +467,7 @@ foreach mover $movers {
     [[$iterm getInst] getName] $before [arrival [iterm_pin $iterm] core_clk slow] $estimate $old $source]
 }
 puts $report [format "ungated_core_mean_ps %.1f" $core_mean]
-puts $report "ungated_flops_moved [llength $movers] buffers_added $ungated_buffers"
+puts $report "ungated_flops_moved [llength $movers] buffers_added $ungated_buffers delay_buffers_added $ungated_delays"
 
 # Root buffers sit by the clock pins on the north edge, between SRAMs, and may move far.
 detailed_placement -max_displacement {2000 400}
