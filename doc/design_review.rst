@@ -114,7 +114,9 @@ place4 and the clock trees and routing from runs route1 and route2
        clock pin is reached a gate and a local tree ahead of the flops
        that compute its enable; in route2's sign-off the enable of the
        bus stage's data gate, from fft_in_valid, is among the 62 failing
-       setup endpoints at SS
+       setup endpoints at SS; in route2e's, after the setup ECO, the worst
+       of the 6 failing endpoints is the output packer's out-gate enable,
+       from m_axis_tready (-46.0 ps)
    * - R10
      - The cells limit of 102,000 lets a synthesized netlist of 153,000
        logic cells pass.
@@ -126,7 +128,8 @@ place4 and the clock trees and routing from runs route1 and route2
        tree, and 122,370 in route2, 2.4 times the plan's 51,000 and above
        the ceiling; no LANES within 3 to 5 reaches it, and ``make -C flow
        size`` fails on it. Removing the synthesis buffers (route2) gave
-       the count back in hold buffers (run keepbuf)
+       the count back in hold buffers (run keepbuf); route3, with them
+       kept, placed 123,224 and had 133,885 after global routing
    * - R11
      - The outline was sized for 51k cells while the regional split
        assumed 58k; the bus stage needs about 1,500 cells, not 1,000.
@@ -154,7 +157,9 @@ place4 and the clock trees and routing from runs route1 and route2
        SRAM inputs, and the working buffer's write data lost setup to
        them (runs/route2_lanes3.rst); sign-off on route2 reads -4.5 ps
        at FF on 3 endpoints, none of them at an SRAM (u_sequencer's
-       pair_chunk and a held row)
+       pair_chunk and a held row). In route3, with the synthesis buffers
+       kept, 175 of the 3,459 tree-stage hold buffers stand ahead of SRAM
+       inputs (runs/route3_lanes3.rst); route3 has no sign-off figure yet
    * - R13
      - The threshold took 100 to 200 cycles after a sub-interval, so 4 to
        22 pairs were decided with a timing-dependent threshold.

@@ -85,17 +85,19 @@ What stands now:
 - The whole RTL at full size, LANES = 3, and the self-checking testbench
   with 12 runs, which all pass. Coverage passes (lines 100 %, branches
   99.0 %), and coverage and the mutants run in CI.
-- The flow to GDS (runs route1 and route2): synthesis with hierarchy kept
+- The flow to GDS (runs route1, route2, route2e and route3): synthesis with hierarchy kept
   and unpacked arrays as flat registers, scan flop swap, a floorplan
   derived from the data flow, the power grid with M5 to M9 straps and a
   cut pitch for each via layer, tie cells and port buffers, placement
   with bounded timing repair, 16 scan chains stitched by placement and
   gated clock with buffered scan ports, clock trees with the SRAMs on the
-  register tree, latency balancing, split clock leaves and the APB test
-  clock balanced for shift, hold repair at FF in both modes, the scan
+  register tree, latency balancing, split clock leaves, leaf drivers
+  moved to their sinks, ungated flops off the mean given their own buffer
+  and delay, the APB test clock balanced for shift, hold repair at FF in both modes, the scan
   enable's buffer tree, global and detailed routing, the power grid laid
-  again with the M8 mesh over the M6 straps, a setup ECO by threshold
-  swap on extracted wires, fill and the GDS.
+  again with the M8 mesh over the M6 straps, setup and hold ECOs by
+  threshold swap (LVT to SLVT, LVT to RVT) on extracted wires, fill and
+  the GDS.
   CI runs the flow through placement with the floorplan and shares checks
   and `signoff run --early`.
 - `make signoff` from a clean clone (run route2): the flow to GDS and the
@@ -126,15 +128,19 @@ Open, each with its figure above or in `runs/`:
   registers, whose gated branch is clocked earlier than the control
   branch. In route2 they end at the working buffer's SRAM write data,
   behind hold buffers, at m_axis_tvalid and at the output packer's skid
-  gate enable. The clock-gating checks of the output packer's and
+  gate enable; after route2e's setup ECO the worst internal path runs from
+  the m_axis_tready port to the output packer's out-gate enable. The clock-gating checks of the output packer's and
   unpacker's gates miss because each gate's clock pin is reached a gate
   and a local tree ahead of the flops that compute its enable; the fix is
   in the RTL (enables a cycle earlier) or in the tree (gates cloned to
   their flops).
 - Synthesis buffers. Route2 removed them before placement; hold repair
   then needed 9,951 buffers after the tree instead of 2,906 (run keepbuf)
-  and setup lost 50 ps. The flow keeps them again from commit fac3bf0 on,
-  which no full run has built yet.
+  and setup lost 50 ps. The flow keeps them again from commit fac3bf0 on;
+  run route3 built with them: 3,191 hold buffers after the tree, 175 ahead
+  of SRAM inputs after global routing (route2: 3,044), and setup at -57.4 ps
+  (TNS -0.33 ns) on the global-route estimate after repair (route2: -112.0
+  ps, -0.74 ns).
 - Mutants: 25 of 30 over all modules against a bar of 26. The five
   survivors and the reason each is unseen at the ports stand in
   `signoff/pending`. A bench check that each clock gate's test enable
