@@ -48,7 +48,7 @@ below names its run and commit; route1 was built by commit 85ac1bd.
 | core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | **missed**: sign-off on route2e reads -46.0 ps at SS on 6 of 34,158 endpoints (-0.13 ns in all; m_axis_tready to the output packer's out-gate enable) and -52.3 ps on 2 output paths (u_core_reset_sync to m_axis_tvalid); TT and FF pass. Route2 read -62.0 ps on 62 endpoints (-0.69 ns) before the setup ECO, route1 -46.8 ps on 198 (-3.36 ns) | whole signoff runs on route2e (route2's routing through the final stage of 8552d14) and route2, b7cdc97; route1, 85ac1bd |
 | placed WNS within 5 % of the period (-45 ps) | met at placement: +17.9 ps with ideal clocks (+7.0 ps in place4) | route2, b7cdc97 |
 | hold 8 ps at FF, every mode | **missed**: route2 and route2e read -4.5 ps at FF in both modes (3 function and 6 shift endpoints, u_sequencer done_job to pair_chunk); SS and TT pass. Route1 read -6.9 ps at FF in function and -369 ps at SS in shift (into the APB bridge), which the APB test clock's balancing removed | whole signoff runs on route2e and route2, b7cdc97; route1, 85ac1bd |
-| about 51,000 placed cells (ceiling 102,000) | **missed**: 138,601 placed in route2's final layout (122,370 before the tree), 132,656 in route1's | size check on route2, b7cdc97; route1, 85ac1bd |
+| about 51,000 placed cells (ceiling 102,000) | **missed**: 138,601 placed in route2's final layout (122,370 before the tree), 132,656 in route1's; route3, with the synthesis buffers kept, placed 123,224 and legalized 133,885 after global routing | size check on route2, b7cdc97; route1, 85ac1bd; route3's placement and global-route logs, 1c3e0f3 |
 | LANES within 3 to 5, nearest 51,000 cells | 3 | syn1, 9f243a7 |
 | outline 1.4:1, 53 % starting utilization | route2: die 279.4 x 198.7 um, core 275.1 x 194.4 um (1.42:1), 53.0 % at floorplan, 59.3 % final | size check on route2, b7cdc97 |
 | pin sides, macro orientation, signal layers M2 to M7, M7 to M9 power | floorplan check passes on route2's final database | route2, b7cdc97 |
