@@ -1,13 +1,15 @@
 route3: synthesis buffers kept, ungated flops balanced, grid and setup ECO after routing
 ========================================================================================
 
-Run route3 is ``make signoff`` in the clone that built route2 (8 threads,
-detailed routing at 14). The stages whose inputs were unchanged since
-route2 (synthesis, floorplan, scan swap, power grid) were taken over by
-their content stamps; placement and everything after it ran anew. The
-stages up to detailed routing ran from commit 1a53759, the final stage
-from commit 8552d14, which changed only the final stage's script. The RTL
-is that of commit 04aa52d.
+Run route3 was built in the clone that built route2 (8 threads,
+detailed routing at 14), by ``make signoff`` and then by the flow's own
+targets after its global-route stage stopped. The stages whose inputs
+were unchanged since route2 (synthesis, floorplan, scan swap, power
+grid) were taken over by their content stamps; placement and everything
+after it ran anew. Placement and the tree stages ran from commit
+1a53759, global routing from 1c3e0f3, detailed routing from 77d4aaf and
+the final stage from fff2f31 (see below). The RTL is that of commit
+04aa52d.
 
 Changes from route2
 -------------------
@@ -133,3 +135,50 @@ buffers and the legalization after it placed all 133,885 cells.
 
 The congestion map is hottest in the 512-bit bus band at mid-height and
 over the SRAMs, as in route2; no tile overflows.
+
+Detailed route
+--------------
+
+The router (14 threads) started from 41,080 violations after its first
+pass (route2: 51,531) and reached zero in 5,325 s (route2: 9,104 s), at
+a peak of 47.3 GB. The layout has 1,151,909 um of signal wire (route2:
+1,193,708 um) and 1,457,831 vias; M7 carries 18,185 um.
+
+Final stage
+-----------
+
+Detailed routing and the final stage were started from commit 77d4aaf
+and the final stage ran from commit fff2f31, to which the clone was
+brought while detailed routing ran. They differ from 1c3e0f3 in the
+floorplan and final stages' scripts (grid definitions shared in
+flow/scripts/grid.tcl), the GDS merge list, the final stage's hold ECO,
+the clocks check and the scan shift test. The floorplan stage ran again
+from the shared definitions and gave a byte-identical database, so no
+stage from placement to global routing ran again. The final stage laid the grid again with the M8 straps over
+the M6 straps, extracted the routed wires and ran both ECOs (373 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, flow's extraction
+     - routed
+     - after the ECOs
+   * - setup WNS at SS
+     - -49.1 ps
+     - -49.1 ps
+   * - setup TNS at SS
+     - -1,147.8 ps (128 endpoints)
+     - -49.1 ps (1 endpoint)
+   * - hold WNS at FF / SS
+     - -1.5 / +4.8 ps
+     - +0.1 / +4.8 ps
+   * - cells swapped
+     - -
+     - 822 to SLVT, 3 to RVT, none taken back
+
+The endpoint left is the enable of the output packer's out gate, from
+the m_axis_tready port: 445 ps of input budget, the input buffer, a hold
+buffer and three gates, against a gate clock pin that the tree reaches
+before the flops. All its cells but the hold buffer are SLVT already; the
+path needs a register on m_axis_tready's use in the RTL or a later gate
+clock, neither of which this stage changes.
