@@ -6,8 +6,8 @@ detailed routing at 14), by ``make signoff`` and then by the flow's own
 targets after its global-route stage stopped. The stages whose inputs
 were unchanged since route2 (synthesis, floorplan, scan swap, power
 grid) were taken over by their content stamps; placement and everything
-after it ran anew. Placement and the tree stages ran from commit
-1a53759, global routing from 1c3e0f3, detailed routing from 77d4aaf and
+after it ran anew. Placement ran from commit a0ef417, the tree stages
+from 1a53759 (placement's script is the same in both), global routing from 1c3e0f3, detailed routing from 77d4aaf and
 the final stage from fff2f31 (see below). The RTL is that of commit
 04aa52d.
 
