@@ -182,3 +182,70 @@ buffer and three gates, against a gate clock pin that the tree reaches
 before the flops. All its cells but the hold buffer are SLVT already; the
 path needs a register on m_axis_tready's use in the RTL or a later gate
 clock, neither of which this stage changes.
+
+Sign-off
+--------
+
+``signoff run signoff/dojran_qrd.toml -j 12 --record`` in the clone, on
+route3's final database and GDS, with the pending rows of route2e. It
+took 1,901 s and ended **SIGNOFF FAIL**: 24 checks passed; slack failed
+only because three pending rows had nothing left under them (output
+setup, hold in function and in shift mode: they pass now, and the rows
+are removed since); mutants, clocks and electrical were open as listed.
+runs/signoff.csv holds its figures as ``--record`` wrote them.
+
+.. image:: img/route3.png
+   :width: 560
+   :alt: Routed dojran_qrd, run route3
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route2e (whole run)
+     - route3 (whole run)
+   * - setup, function, SS
+     - -46.0 ps, 6 endpoints, -0.13 ns
+     - -75.2 ps, 3 endpoints, -0.08 ns (m_axis_tready to the out-gate
+       enable)
+   * - output setup, function, SS
+     - -52.3 ps (reset synchronizer to m_axis_tvalid)
+     - met
+   * - hold, function and shift, FF
+     - -4.5 ps (3 and 6 endpoints)
+     - met (+0.09 ps worst)
+   * - slew, SS / TT / FF
+     - 84 / 68 / 107 pins, up to 0.426 ns
+     - 6 / 0 / 0 pins, up to 0.365 ns
+   * - clock-pin slew, TT
+     - 259.8 ps on 42 pins
+     - 75.2 ps on 15 pins
+   * - port skew, function, SS / TT / FF
+     - 116.2 / 99.8 / 90.3 ps (synchronizer late)
+     - 101.8 / 104.8 / 107.7 ps (synchronizer early at SS;
+       m_axis_tdata[98] late at TT and FF)
+   * - IR drop, VDD / VSS
+     - 2.32 % / 2.73 %
+     - 2.32 % / 2.54 %
+   * - DRC, LVS, routing, gatesim, power
+     - pass
+     - pass, with RVT and SLVT swaps
+   * - signal wire, power
+     - 1,193,708 um, 77.2 mW
+     - 1,151,909 um, 77.3 mW
+
+The project's own checks on the final database: floorplan, shares (SLVT
+2,771 of 133,885 cells, 2.07 %; gated flops 99.49 %), bus and its self
+test, scan shift of the final netlist with RVT models (16 chains, 1,200
+bits) and its self test pass; size fails (133,885 placed cells against
+102,000; 58.7 % utilization); the clocks check (SS, placement estimate
+of the wires) fails with a port register 85.6 ps from the mean
+(u_bus_stage/fft_out_valid, 13 of 804 over) and clock-pin slew 70.4 ps on
+15 pins.
+
+The reset synchronizer, which route2 clocked 116 ps late, is now 101.9 ps
+early: the tree stage kept the earliest of its tries (48.6 ps early on
+the placement estimate), and routing added to it. Commit ef7a75b brings
+early groups up to the mean with delay buffers; no routed run has it yet.
+The remaining setup path starts at an input port and ends at a clock
+gate's enable, and needs an RTL or tree change, not the ECO.
