@@ -139,3 +139,14 @@ reports; a dash means the stage was not reached.
      - -4.5 (FF, both modes)
      - 0
      - route2e_lanes3.rst
+   * - route3
+     - a0ef417 to fff2f31 (by stage)
+     - 3
+     - rebuild from placement with the synthesis buffers kept; routed GDS, own checks and the whole sign-off run (SIGNOFF FAIL on three stale rows, 24 passed)
+     - 133,885 placed
+     - 18,779
+     - -75.2
+     - -0.08
+     - +0.09 (FF, both modes)
+     - 0
+     - route3_lanes3.rst

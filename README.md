@@ -11,9 +11,9 @@ matrices arrive on a 128-bit AXI4-Stream, results leave on another, APB
 carries configuration and statistics, and a 512-bit bus passes through one
 flop stage.
 
-<img src="runs/img/route2.png" width="560" alt="Routed dojran_qrd, run route2: lanes green, coefficient unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage dark green, output packer dark magenta, registers blue; SRAMs along the north and south edges">
+<img src="runs/img/route3.png" width="560" alt="Routed dojran_qrd, run route3: lanes green, coefficient unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage dark green, output packer dark magenta, registers blue; SRAMs along the north and south edges">
 
-Routed layout of run route2 (commit b7cdc97): lanes green, coefficient
+Routed layout of run route3 (final stage of commit fff2f31): lanes green, coefficient
 unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage dark
 green, output packer dark magenta, registers blue. The input and working
 buffers sit on the north edge, the output buffer on the south.
@@ -24,42 +24,37 @@ that decided something are recorded in `runs/`.
 
 ## Targets and results
 
-The block is **not signed off**; its latest sign-off verdict is
-**SIGNOFF OPEN**: every check that fails stands on the pending list.
-Run route2 rebuilt the frozen RTL from a clean checkout (commit b7cdc97)
-to a routed GDS; its whole `signoff run --record` ended SIGNOFF FAIL
-with 23 checks passed, because IR drop failed (4.35 % against 3 %). The
-final stage now lays the power grid again with each M8 strap over an M6
-strap of its net and swaps LVT cells on failing setup paths to their
-SLVT twins. Run route2e took route2's routed database through that stage
-(commit 8552d14); its whole run ended SIGNOFF OPEN with 24 checks passed
-(IR drop 2.73 %, DRC, LVS, routing, gatesim, power, rtl among them),
-and open: setup at SS by 46.0 ps and on two output paths by 52.3 ps,
-hold at FF by 4.5 ps, slew behind placement's repair buffers, clock-pin
-slew, the reset synchronizer's port skew, and the mutants. Run route3,
-a rebuild with the synthesis buffers kept and new tree and global-route
-steps, has reached global routing (runs/route3_lanes3.rst). Each figure
-below names its run and commit; route1 was built by commit 85ac1bd.
+The block is **not signed off**. Run route3 rebuilt the frozen RTL with
+the synthesis buffers kept and the newer tree, global-route and final
+stages (ECOs by threshold swap, the power grid laid again), and its
+whole `signoff run --record` passed 24 checks, hold and IR drop among
+them. Its verdict was SIGNOFF FAIL because three pending rows had nothing
+left under them (hold in both modes and output setup now pass; the rows
+are removed since); open: setup at SS by 75.2 ps on 3 endpoints,
+slew on 6 pins at SS, clock-pin slew, port-register skew, and the
+mutants. Run route2e (route2's routing through the final stage) ended
+SIGNOFF OPEN with its rows matching. Each figure below names its run and
+commit; route2 was built by commit b7cdc97, route1 by 85ac1bd.
 
 | target | measured | run, commit |
 |---|---|---|
 | throughput at least 51.0 M pairs/s | 52.52 M pairs/s | bench workload, 04aa52d |
 | bit exact with output ready low on a quarter of cycles | bit exact, 52.37 M pairs/s | bench ready, 04aa52d |
-| core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | **missed**: sign-off on route2e reads -46.0 ps at SS on 6 of 34,158 endpoints (-0.13 ns in all; m_axis_tready to the output packer's out-gate enable) and -52.3 ps on 2 output paths (u_core_reset_sync to m_axis_tvalid); TT and FF pass. Route2 read -62.0 ps on 62 endpoints (-0.69 ns) before the setup ECO, route1 -46.8 ps on 198 (-3.36 ns) | whole signoff runs on route2e (route2's routing through the final stage of 8552d14) and route2, b7cdc97; route1, 85ac1bd |
+| core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | **missed**: sign-off on route3 reads -75.2 ps at SS on 3 of 34,158 endpoints (-0.08 ns in all; the m_axis_tready port to the output packer's out-gate enable); output paths, TT and FF pass. Route2e read -46.0 ps on 6 endpoints and -52.3 ps on 2 output paths, route2 -62.0 ps on 62, route1 -46.8 ps on 198 | whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97); route1, 85ac1bd |
 | placed WNS within 5 % of the period (-45 ps) | met at placement: +17.9 ps with ideal clocks (+7.0 ps in place4) | route2, b7cdc97 |
-| hold 8 ps at FF, every mode | **missed**: route2 and route2e read -4.5 ps at FF in both modes (3 function and 6 shift endpoints, u_sequencer done_job to pair_chunk); SS and TT pass. Route1 read -6.9 ps at FF in function and -369 ps at SS in shift (into the APB bridge), which the APB test clock's balancing removed | whole signoff runs on route2e and route2, b7cdc97; route1, 85ac1bd |
-| about 51,000 placed cells (ceiling 102,000) | **missed**: 138,601 placed in route2's final layout (122,370 before the tree), 132,656 in route1's; route3, with the synthesis buffers kept, placed 123,224 and legalized 133,885 after global routing | size check on route2, b7cdc97; route1, 85ac1bd; route3's placement and global-route logs, 1c3e0f3 |
+| hold 8 ps at FF, every mode | **met** on route3 in both modes at SS, TT and FF (worst +0.09 ps over the 8 ps requirement), after the final stage's hold ECO swapped 3 cells to RVT. Route2 and route2e read -4.5 ps at FF; route1 -6.9 ps at FF and -369 ps at SS in shift | whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97); route1, 85ac1bd |
+| about 51,000 placed cells (ceiling 102,000) | **missed**: 133,885 placed in route3's final layout (123,224 at placement), 138,601 in route2's, 132,656 in route1's | size check on route3, fff2f31; route2, b7cdc97; route1, 85ac1bd |
 | LANES within 3 to 5, nearest 51,000 cells | 3 | syn1, 9f243a7 |
 | outline 1.4:1, 53 % starting utilization | route2: die 279.4 x 198.7 um, core 275.1 x 194.4 um (1.42:1), 53.0 % at floorplan, 59.3 % final | size check on route2, b7cdc97 |
 | pin sides, macro orientation, signal layers M2 to M7, M7 to M9 power | floorplan check passes on route2's final database | route2, b7cdc97 |
-| SLVT at most 28 % of cells | 1,394 of 138,601 cells (1.01 %) | route2, b7cdc97 |
+| SLVT at most 28 % of cells | 2,771 of 133,885 cells (2.07 %) on route3's final database, after the setup ECO's 822 swaps | shares check on route3, fff2f31 |
 | full scan, 16 balanced chains | 15,992 scan flops in 16 chains of 999 to 1,000 (42.6 mm of scan wire), scan ports buffered; the shift simulation of the final netlist passes | route2, b7cdc97 |
 | at least 85 % of flops behind clock gates | 99.49 % (15,920 of 16,002 flops) in the final netlist | route2, b7cdc97 |
 | one flop on the 512-bit bus | 513 of 513 bits through exactly one flop | route2, b7cdc97 |
-| clock-pin slew and port-register skew | **missed**: route2 and route2e, slew 259.8 ps at TT on 42 of 16,002 clock pins (60 ps allowed); port registers up to 116.2 ps from the mean at SS (the core reset synchronizer, 4 of 809 over 44.5 ps); shift port skew passes (655 ps in route1). Run route3's tree stage gives such ungated flops a buffer of their own: -48.6 ps from the mean on its placement estimate | whole signoff runs on route2e and route2, b7cdc97; route3's tree stage, 1a53759 |
-| static IR drop at most 3 % | **met** on route2e: VDD 2.32 % (16.2 mV), VSS 2.73 % (19.1 mV) at 77.2 mW on the bench workload, 2.5 mW for each SRAM, fed over the M9 pins, with each M8 strap over an M6 strap of its net. Route2's mesh read 3.25 % and 4.35 % (failed), route1 1.47 % | whole signoff runs on route2e (final stage of 8552d14) and route2, b7cdc97; route1, 85ac1bd |
-| slew, capacitance and port buffers | **missed**: route2e slew on 84 pins at SS (68 TT, 107 FF) up to 0.426 ns against 0.32 ns, behind BUFx2 cells from placement's repair in lane 1 (route2: 98 pins); no capacitance over; every switching port buffered (passes). Route1 had 166 pins up to 1.1 ns behind a tie cell and 13 unbuffered ports | whole signoff runs on route2e and route2, b7cdc97; route1, 85ac1bd |
-| routing clean, DRC, LVS | **pass** on route2e (with the new M8 mesh) and route2: the kit's deck on 112 of the die's 560 windows, rules that stock blocks also break left aside; router 0 violations; LVS and routing pass. Route1 failed DRC on V8 spacing (16,064) and M7 width (99) in the grid's via stacks | whole signoff runs on route2e and route2, b7cdc97; route1, 85ac1bd |
+| clock-pin slew and port-register skew | **missed**: route3 clock-pin slew 75.2 ps at TT on 15 of 16,002 pins (60 ps allowed; route2 259.8 ps on 42); port registers up to 101.8 ps from the mean at SS (the core reset synchronizer, now early) and 104.8 / 107.7 ps at TT / FF (u_out_pack/m_axis_tdata[98], late), 15, 13 and 28 of 804 over 44.5 ps; shift passes | whole signoff runs on route3 (fff2f31) and route2 (b7cdc97) |
+| static IR drop at most 3 % | **met** on route3: VDD 2.32 % (16.2 mV), VSS 2.54 % (17.8 mV) at 77.3 mW on the bench workload, 2.5 mW for each SRAM, fed over the M9 pins, with each M8 strap over an M6 strap of its net; route2e 2.32 % / 2.73 %. Route2's mesh read 3.25 % and 4.35 % (failed), route1 1.47 % | whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97); route1, 85ac1bd |
+| slew, capacitance and port buffers | **missed**: route3 slew on 6 pins at SS, up to 0.365 ns against 0.32 ns (output1427 and the output packer); TT and FF pass; no capacitance over; every switching port buffered. Route2e had 84 pins up to 0.426 ns, route1 166 pins up to 1.1 ns | whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97); route1, 85ac1bd |
+| routing clean, DRC, LVS | **pass** on route3 (with SLVT and RVT swaps and the new M8 mesh), route2e and route2: the kit's deck on 112 of the die's 560 windows, rules that stock blocks also break left aside; router 0 violations; LVS and routing pass. Route1 failed DRC on V8 spacing (16,064) and M7 width (99) | whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97); route1, 85ac1bd |
 | LANES = 3, 4, 5 run 128/L and 64/L lane cycles per exact and update | LANES 3 and 4 pass; **LANES 5 exact missed**: 28.363 against 25.6 | lanes check, 04aa52d |
 | mutants: 26 of 30 over all modules, 14 of 20 in control | **missed**: 25 of 30; control 17 of 20 | mutants, 04aa52d |
 | coverage of lines and branches at least 90 % | 100 % and 99.0 % | coverage, 04aa52d |
@@ -108,12 +103,13 @@ What stands now:
 
 Open, each with its figure above or in `runs/`:
 
-- The route2e database is route2's routing with the final stage's grid
-  and setup ECO; the tree and global-route changes since (ungated flops
-  balanced, leaf drivers moved to their sinks, slew margin, wider
-  legalization) have not reached a routed, signed-off database. Run
-  route3's global-route stage failed once on legalization (fixed in
-  commit 1c3e0f3) and was run again; see runs/route3_lanes3.rst.
+- Route3 ran from placement on in the clone that built route2, by
+  `make signoff` and, after its global-route stage stopped once on
+  legalization (fixed in commit 1c3e0f3), by the flow's targets, with
+  the final stage from commit fff2f31; `make signoff` has not run
+  through from a clean clone since route2. Commit ef7a75b (delay buffers
+  for early ungated flops) came after route3's tree stage and no routed
+  run has it.
 - The floorplan stage still lays the M8 mesh between the M6 straps, on
   which route2 and route3 were placed and routed, and the final stage
   lays it again over them; the next full run can lay the final mesh at
