@@ -80,43 +80,61 @@ proc path_insts {end} {
   }
   return [lsort -unique $insts]
 }
-proc hold_misses {} {
-  set misses [dict create]
-  foreach end [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    dict set misses [get_full_name [get_property $end endpoint]] $end
+# Failing endpoints, each with its worst path: setup (max) at slow, or hold (min) at fast.
+proc misses {path_delay corner} {
+  set found [dict create]
+  foreach end [find_timing_paths -path_delay $path_delay -corner $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    dict set found [get_full_name [get_property $end endpoint]] $end
   }
-  return $misses
+  return $found
 }
-set hold_before [hold_misses]
-set swapped [dict create]
-for {set round 1} {$round <= 8} {incr round} {
-  set ends [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+# Swaps on the paths of misses that were not there before go back to their earlier master and are
+# marked so that they are not tried again. Takes the names of the caller's swap and mark tables.
+proc take_back {misses before swaps_name marks_name} {
+  upvar $swaps_name swaps $marks_name marks
+  set count 0
+  dict for {endpoint end} $misses {
+    if {[dict exists $before $endpoint]} continue
+    foreach inst [path_insts $end] {
+      if {[dict exists $swaps $inst]} {
+        $inst swapMaster [dict get $swaps $inst]
+        dict unset swaps $inst
+        dict set marks $inst 1
+        incr count
+      }
+    }
+  }
+  return $count
+}
+# LVT cells on the given paths move to the twin of the given flavour, unless swapped or marked
+# already; each swap is kept with its earlier master in the caller's swap table.
+proc swap_paths {ends flavour hold_buffers swaps_name marks_name} {
+  upvar $swaps_name swaps $marks_name marks
+  set db [ord::get_db]
   set count 0
   foreach end $ends {
     foreach inst [path_insts $end] {
-      if {[dict exists $swapped $inst] || ![swappable $inst]} continue
-      set twin [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
+      if {[dict exists $swaps $inst] || [dict exists $marks $inst] || ![swappable $inst $hold_buffers]} continue
+      set twin [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _$flavour]]
       if {$twin eq "NULL"} continue
-      dict set swapped $inst [$inst getMaster]
+      dict set swaps $inst [$inst getMaster]
       $inst swapMaster $twin
       incr count
     }
   }
+  return $count
+}
+set hold_before [misses min fast]
+set swapped [dict create]
+set taken_back [dict create]
+for {set round 1} {$round <= 8} {incr round} {
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  set count [swap_paths $ends SL 0 swapped taken_back]
   puts $report [format "eco_round %d failing_endpoints %d swapped %d setup_slow_ps %.1f" $round [llength $ends] $count \
     [worst_slack -max -corner slow]]
   if {!$count} break
 }
-set restored 0
-dict for {endpoint end} [hold_misses] {
-  if {[dict exists $hold_before $endpoint]} continue
-  foreach inst [path_insts $end] {
-    if {[dict exists $swapped $inst]} {
-      $inst swapMaster [dict get $swapped $inst]
-      dict unset swapped $inst
-      incr restored
-    }
-  }
-}
+set restored [take_back [misses min fast] $hold_before swapped taken_back]
 puts $report "eco_cells_swapped_to_slvt [dict size $swapped]"
 puts $report "eco_swaps_taken_back_for_hold $restored"
 
@@ -132,41 +150,13 @@ foreach {corner process} {slow SS fast FF} {
     read_liberty -corner $corner [lindex [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_RVT_${process}_nldm_*]] 0]
   }
 }
-proc setup_misses {} {
-  set misses [dict create]
-  foreach end [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    dict set misses [get_full_name [get_property $end endpoint]] $end
-  }
-  return $misses
-}
-set setup_before [setup_misses]
+set setup_before [misses max slow]
 set slowed [dict create]
 set blocked [dict create]
 for {set round 1} {$round <= 6} {incr round} {
   set ends [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
-  set count 0
-  foreach end $ends {
-    foreach inst [path_insts $end] {
-      if {[dict exists $slowed $inst] || [dict exists $blocked $inst] || ![swappable $inst 1]} continue
-      set twin [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _R]]
-      if {$twin eq "NULL"} continue
-      dict set slowed $inst [$inst getMaster]
-      $inst swapMaster $twin
-      incr count
-    }
-  }
-  set restored 0
-  dict for {endpoint end} [setup_misses] {
-    if {[dict exists $setup_before $endpoint]} continue
-    foreach inst [path_insts $end] {
-      if {[dict exists $slowed $inst]} {
-        $inst swapMaster [dict get $slowed $inst]
-        dict unset slowed $inst
-        dict set blocked $inst 1
-        incr restored
-      }
-    }
-  }
+  set count [swap_paths $ends R 1 slowed blocked]
+  set restored [take_back [misses max slow] $setup_before slowed blocked]
   puts $report [format "hold_eco_round %d failing_endpoints %d swapped %d taken_back %d hold_fast_ps %.1f" $round \
     [llength $ends] $count $restored [worst_slack -min -corner fast]]
   if {!$count} break
