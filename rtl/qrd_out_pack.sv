@@ -125,23 +125,29 @@ module qrd_out_pack (
   end
 
   // OUTPUT REGISTER
-  // m_axis_tready arrives late in the cycle, so it only steers the output
-  // register and the two valid flags. The set register and the beat counter
-  // see the registered skid_valid instead.
+  // m_axis_tready arrives late in the cycle, so it only reaches data inputs:
+  // the select of the output register's hold multiplexer and the two valid
+  // flags. The out gate opens whenever a beat is offered, from registered
+  // state only, because a gate's enable is due a clock-tree stage earlier than
+  // a register's data (the function-mode setup report at SS on the first
+  // routed layouts, run route3, showed the enable path 75.2 ps late).
+  // The set register and the beat counter see the registered skid_valid.
   assign out_load = !out_valid || m_axis_tready;
 
   qrd_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      ((out_load && (skid_valid || push)) || !rst_n),
+    .enable      (skid_valid || push || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (skid_valid) begin
-      m_axis_tdata <= skid_data;
-    end else begin
-      m_axis_tdata <= beat_data;
+    if (out_load) begin
+      if (skid_valid) begin
+        m_axis_tdata <= skid_data;
+      end else begin
+        m_axis_tdata <= beat_data;
+      end
     end
   end
 
@@ -150,12 +156,14 @@ module qrd_out_pack (
     if (!rst_n) begin
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= 1'b0;
-    end else if (skid_valid) begin
-      m_axis_tlast <= skid_last;
-      m_axis_tuser <= skid_user;
-    end else begin
-      m_axis_tlast <= beat_last;
-      m_axis_tuser <= beat_user;
+    end else if (out_load) begin
+      if (skid_valid) begin
+        m_axis_tlast <= skid_last;
+        m_axis_tuser <= skid_user;
+      end else begin
+        m_axis_tlast <= beat_last;
+        m_axis_tuser <= beat_user;
+      end
     end
   end
 

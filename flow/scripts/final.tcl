@@ -124,11 +124,15 @@ proc swap_paths {ends flavour hold_buffers swaps_name marks_name} {
   }
   return $count
 }
+# Sign-off's extraction and this one part by some picoseconds: on run route3 sign-off read -8.6 ps
+# and -0.0 ps on two endpoints that met here, and -75.2 ps where this stage read -49.1 ps. Paths
+# within the margin of a miss are swapped too.
+set setup_margin 15
 set hold_before [misses min fast]
 set swapped [dict create]
 set taken_back [dict create]
 for {set round 1} {$round <= 8} {incr round} {
-  set ends [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1]
   set count [swap_paths $ends SL 0 swapped taken_back]
   puts $report [format "eco_round %d failing_endpoints %d swapped %d setup_slow_ps %.1f" $round [llength $ends] $count \
     [worst_slack -max -corner slow]]
@@ -137,6 +141,71 @@ for {set round 1} {$round <= 8} {incr round} {
 set restored [take_back [misses min fast] $hold_before swapped taken_back]
 puts $report "eco_cells_swapped_to_slvt [dict size $swapped]"
 puts $report "eco_swaps_taken_back_for_hold $restored"
+
+# SLEW ECO BY THRESHOLD SWAP
+# On run route3 sign-off read 6 pins over the 0.32 ns slew limit at SS, up to 0.365 ns, on nets
+# whose routed wires came out longer than global-route repair had estimated; no buffer can be added
+# without routing again. The driver of each net with a pin over its slew limit at SS moves to its
+# SLVT twin, whose output is stronger, a round at a time; a swap that leaves a new hold miss at FF
+# is taken back.
+# Pins over their slew limit, from the report's violator lines; a line that names a pin and does not
+# parse stops the stage.
+proc slew_violators {corner path} {
+  report_check_types -max_slew -violators -corner $corner > $path
+  set pins {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+      close $file
+      flow_fail "slew ECO: unparsed violator line: $line"
+    }
+    lappend pins $pin
+  }
+  close $file
+  return $pins
+}
+# The driving instance of the net on a pin or port, or an empty string for a net driven by a port.
+proc net_driver {name} {
+  set block [ord::get_db_block]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+  } else {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      flow_fail "slew ECO: no pin or port $name"
+    }
+    set net [$bterm getNet]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set slew_hold_before [misses min fast]
+set strengthened [dict create]
+set slew_marks [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set pins [slew_violators slow $reports/eco_slew_$round.txt]
+  set count 0
+  foreach name $pins {
+    set inst [net_driver $name]
+    if {$inst eq "" || [dict exists $strengthened $inst] || [dict exists $slew_marks $inst] || ![swappable $inst 1]} continue
+    set twin [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
+    if {$twin eq "NULL"} continue
+    dict set strengthened $inst [$inst getMaster]
+    $inst swapMaster $twin
+    incr count
+  }
+  set restored [take_back [misses min fast] $slew_hold_before strengthened slew_marks]
+  puts $report [format "slew_eco_round %d pins_over %d swapped %d taken_back %d" $round [llength $pins] $count $restored]
+  if {!$count} break
+}
+puts $report "eco_slew_drivers_swapped_to_slvt [dict size $strengthened]"
+puts $report "slew_pins_over_slow [llength [slew_violators slow $reports/eco_slew_final.txt]]"
 
 # HOLD ECO BY THRESHOLD SWAP
 # An RVT cell is slower than its LVT twin, with the same footprint and pins. LVT cells on data paths
@@ -150,11 +219,14 @@ foreach {corner process} {slow SS fast FF} {
     read_liberty -corner $corner [lindex [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_RVT_${process}_nldm_*]] 0]
   }
 }
+# Run route3's worst hold path at FF read +0.1 ps here and +0.09 ps at sign-off; paths within 2 ps
+# of a miss are slowed too.
+set hold_margin 2
 set setup_before [misses max slow]
 set slowed [dict create]
 set blocked [dict create]
 for {set round 1} {$round <= 6} {incr round} {
-  set ends [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  set ends [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
   set count [swap_paths $ends R 1 slowed blocked]
   set restored [take_back [misses max slow] $setup_before slowed blocked]
   puts $report [format "hold_eco_round %d failing_endpoints %d swapped %d taken_back %d hold_fast_ps %.1f" $round \

@@ -14,11 +14,12 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 
 # STANDARD CELL AND SRAM GRIDS (grid.tcl)
-# This stage keeps the M8 mesh between the M6 straps, on which runs route2 and route3 were placed
-# and routed; the final stage lays the grid again with the M8 straps over the M6 straps. No signal
-# runs above M7, so the M8 mesh does not reach placement or routing.
+# The M8 straps lie over the M6 straps of their own net, as the final stage lays them. Runs route2
+# and route3 were placed and routed on the earlier mesh (M8 between the M6 straps) and got this one
+# only in the final stage. No signal runs above M7, so the M8 mesh does not reach placement or
+# routing.
 source $::env(FLOW_DIR)/scripts/grid.tcl
-define_grids $halo between
+define_grids $halo over
 
 pdngen
 check_supplies
