@@ -281,46 +281,20 @@ puts $report [format "apb_tree_ps %.1f core_mean_ps %.1f shift_offset_estimate_p
   [expr {$test_after + $apb_tree - $core_mean}]]
 puts $report "apb_test_clock_delay_buffers_removed $removed_delay"
 
-# PORT REGISTERS OFF THE MEAN
-# Sign-off judges the clock arrival of each port register against the core flops' mean (5 % of the
-# period, 44.5 ps). The tree builder leaves some far off:
-# - On run route2 the core reset synchronizer sat behind a long-wire buffer that the tree's net
-#   repair had put in and the leaf split had copied, and was clocked 137.8 ps after the mean at SS.
-# - On run route3 the gates of one to three port registers (the bus stage's valid, the output
-#   packer's handshake) came 65 to 90 ps late at SS at sign-off: the tree builder clocks a gate as
-#   late as a flop and the gate's own delay comes on top. One output register behind the out gate
-#   was 98 ps late behind a leaf of its own.
-# Two kinds of group are moved, at SS on the placement estimate, when their port registers' mean
-# lies more than 30 ps from the core mean:
-# - gated: a clock gate with port registers below it. Its clock pin gets a buffer of its own beside
-#   it, fed from the ungated net that brings those registers nearest the mean.
-# - leaf: the port registers of one net, gated or not, that lie more than 30 ps from the mean. They
-#   get a buffer of their own beside them, fed from a net of the same tree (the ungated tree, or the
-#   tree below their own gate).
-# The feed is chosen by estimate (the net's driver output, 20 ps for the buffer, 0.2 ps a micron of
-# wire to it, and the measured delay from the moved pins to the registers), then measured, and up to
-# three more nets are tried with the estimate's error taken off. The latest result that is not late
-# stays (or, if all are late, the least late), and an early one gets delay buffers. On run route3's
-# tree, before the delay buffers and the gated groups, the reset synchronizer came out 48.6 ps early.
-
-# Capture registers of the inputs and launch registers of the outputs, as the clocks check finds them.
-proc port_register_pins {} {
-  set found [dict create]
-  foreach end [sta::find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 10000000] {
-    if {![$end is_path_delay] && ([$end is_check] || [$end is_latch_check])} {
-      dict set found [get_full_name [[$end target_clk_path] pin]] 1
-    }
-  }
-  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-    dict set found [get_full_name $pin] 1
-  }
-  return $found
-}
-# The nets of a clock tree from a root net through buffers, each with its flops' clock pins. Clock
-# gates end the walk.
-proc tree_nets {root} {
+# UNGATED REGISTERS OFF THE MEAN
+# Flops hung straight on the ungated tree take whatever net the tree builder gave them. On run route2
+# the core reset synchronizer sat behind a long-wire buffer that the tree's net repair had put in and
+# the leaf split had copied, and was clocked 137.8 ps after the core flops' mean at SS: its port skew
+# read 116 ps and its path to m_axis_tvalid missed setup by 52 ps. The ungated flops of each net whose
+# arrival at SS lies more than 30 ps from the core mean get a buffer of their own beside them, fed
+# from the ungated net whose estimated arrival there comes nearest the mean (the net's driver output,
+# 20 ps for the buffer and 0.2 ps a micron of wire to it). The estimate is then measured, and up to
+# three more nets are tried with its error taken off. The latest result that is not late stays (or,
+# if all are late, the least late), and an early one gets delay buffers. On run route3's tree, without the delay buffers, the reset synchronizer
+# came out 48.6 ps early.
+proc ungated_nets {block} {
   set found {}
-  set pending [list $root]
+  set pending [list [[$block findBTerm clk] getNet]]
   set visited [dict create]
   while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -344,42 +318,55 @@ proc tree_nets {root} {
   }
   return $found
 }
-proc refresh_arrivals {} {
-  estimate_parasitics -placement
-  sta::arrivals_invalid
-  sta::worst_slack_cmd max
-}
-proc mean_arrival {iterms} {
-  set times [lmap iterm $iterms {arrival [iterm_pin $iterm] core_clk slow}]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-# Candidate feeds: each net of a tree with its driver's arrival and place. Nets made by this step
-# serve one group each and are left out.
-proc feeds {nets} {
-  set found {}
-  foreach net $nets {
-    if {[regexp {^clknet_(ungated|gated|leaf_port)_} [$net getName]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      lassign [$driver getAvgXY] - x y
-      lappend found [list $net [arrival [iterm_pin $driver] core_clk slow] $x $y]
+sta::arrivals_invalid
+sta::worst_slack_cmd max
+lassign [::clock_arrival::measure core_clk] - - core_means
+set core_mean [sta::time_sta_ui [dict get $core_means slow]]
+set far_limit 30.0
+set sources {}
+set groups {}
+foreach entry [ungated_nets $block] {
+  lassign $entry net flops
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] - x y
+    lappend sources [list $net [arrival [iterm_pin $driver] core_clk slow] $x $y]
+  }
+  set far {}
+  foreach iterm $flops {
+    set at [arrival [iterm_pin $iterm] core_clk slow]
+    if {abs($at - $core_mean) > $far_limit} {
+      lappend far [list $iterm $at]
     }
   }
-  return $found
+  if {[llength $far]} {
+    lappend groups [list $net $far]
+  }
 }
-# The clock pins in move get a buffer of their own at (cx, cy), fed from one of the sources, so that
-# the mean arrival of the registers in measure comes nearest the core mean; offset is the delay from
-# the moved pins to those registers. Returns the feed and the measured mean.
-proc feed_group {kind move measure offset cx cy sources} {
-  global block core_mean report
-  upvar #0 ${kind}_buffers buffers ${kind}_delays delays
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clkbuf_${kind}_[incr buffers]"]
-  set buffer_net [odb::dbNet_create $block "clknet_${kind}_$buffers"]
+set ungated_buffers 0
+set ungated_delays 0
+set movers {}
+set group_nets [lmap group $groups {lindex $group 0}]
+set group_names [lmap net $group_nets {$net getName}]
+foreach group $groups {
+  lassign $group net far
+  set sum_x 0
+  set sum_y 0
+  foreach mover $far {
+    lassign [[lindex $mover 0] getAvgXY] - x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set cx [expr {$sum_x / [llength $far]}]
+  set cy [expr {$sum_y / [llength $far]}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clkbuf_ungated_[incr ungated_buffers]"]
+  set buffer_net [odb::dbNet_create $block "clknet_ungated_$ungated_buffers"]
   $buffer_net setSigType CLOCK
   [$buffer findITerm Y] connect $buffer_net
   $buffer setLocation $cx $cy
   $buffer setPlacementStatus PLACED
-  foreach iterm $move {
+  foreach mover $far {
+    set iterm [lindex $mover 0]
     $iterm disconnect
     $iterm connect $buffer_net
   }
@@ -391,8 +378,8 @@ proc feed_group {kind move measure offset cx cy sources} {
     set best {}
     foreach source $sources {
       lassign $source candidate at x y
-      if {[lsearch -exact $tried $candidate] >= 0} continue
-      set estimate [expr {$at + 20.0 + 0.2 * [microns [expr {abs($x - $cx) + abs($y - $cy)}]] + $offset}]
+      if {[lsearch -exact $group_nets $candidate] >= 0 || [lsearch -exact $tried $candidate] >= 0} continue
+      set estimate [expr {$at + 20.0 + 0.2 * [microns [expr {abs($x - $cx) + abs($y - $cy)}]]}]
       if {![llength $best] || abs($estimate + $bias - $core_mean) < abs([lindex $best 1] + $bias - $core_mean)} {
         set best [list $candidate $estimate]
       }
@@ -405,9 +392,12 @@ proc feed_group {kind move measure offset cx cy sources} {
       $input disconnect
     }
     $input connect $source
-    refresh_arrivals
-    set measured [mean_arrival $measure]
-    puts $report [format "%s_try %s source %s estimate_ps %.1f measured_ps %.1f" $kind [$buffer getName] \
+    estimate_parasitics -placement
+    sta::arrivals_invalid
+    sta::worst_slack_cmd max
+    set times [lmap mover $far {arrival [iterm_pin [lindex $mover 0]] core_clk slow}]
+    set measured [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $report [format "ungated_try %s source %s estimate_ps %.1f measured_ps %.1f" [$buffer getName] \
       [$source getName] $estimate $measured]
     # Early results win over late ones, since delay buffers mend them below.
     set early [expr {$measured <= $core_mean + 10.0}]
@@ -419,7 +409,7 @@ proc feed_group {kind move measure offset cx cy sources} {
     set bias [expr {$measured - $estimate}]
   }
   if {![llength $kept]} {
-    flow_fail "no clock net to feed [$buffer getName]"
+    flow_fail "no ungated clock net to feed the flops of [$net getName]"
   }
   lassign $kept source measured
   set input [$buffer findITerm A]
@@ -430,7 +420,7 @@ proc feed_group {kind move measure offset cx cy sources} {
   set chain 0
   while {$core_mean - $measured > 10.0 && $chain < 8} {
     incr chain
-    incr delays
+    incr ungated_delays
     set upstream [$input getNet]
     set delay [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_delay$chain"]
     set delay_net [odb::dbNet_create $block "[$buffer_net getName]_delay$chain"]
@@ -442,142 +432,42 @@ proc feed_group {kind move measure offset cx cy sources} {
     set input [$delay findITerm A]
     $delay setLocation $cx $cy
     $delay setPlacementStatus PLACED
-    refresh_arrivals
-    set measured [mean_arrival $measure]
-    puts $report [format "%s_delay %s buffers %d measured_ps %.1f" $kind [$buffer getName] $chain $measured]
+    estimate_parasitics -placement
+    sta::arrivals_invalid
+    sta::worst_slack_cmd max
+    set times [lmap mover $far {arrival [iterm_pin [lindex $mover 0]] core_clk slow}]
+    set measured [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $report [format "ungated_delay %s buffers %d measured_ps %.1f" [$buffer getName] $chain $measured]
   }
-  return [list $source $measured]
-}
-# A buffer left without a load goes, with its net, and so on up the tree.
-proc remove_unloaded {names} {
-  global block
-  foreach name $names {
-    set net [$block findNet $name]
-    while {$net ne "NULL" && ![llength [$net getBTerms]] \
-        && ![llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-      set inst [$driver getInst]
-      set next [[$inst findITerm A] getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      set net $next
-    }
+  foreach mover $far {
+    lassign $mover iterm at
+    lappend movers [list $iterm $at [$net getName] [$source getName] $measured]
   }
 }
-proc centre {iterms} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] - x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
-
-refresh_arrivals
-lassign [::clock_arrival::measure core_clk] - - core_means
-set core_mean [sta::time_sta_ui [dict get $core_means slow]]
-set far_limit 30.0
-set port_pins [port_register_pins]
-proc port_flops {flops} {
-  global port_pins
-  return [lmap iterm $flops {expr {[dict exists $port_pins [get_full_name [iterm_pin $iterm]]] ? $iterm : [continue]}}]
-}
-set root [[$block findBTerm clk] getNet]
-set gated_buffers 0
-set gated_delays 0
-set ungated_buffers 0
-set ungated_delays 0
-set leaf_port_buffers 0
-set leaf_port_delays 0
-
-# Gated groups
-set gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set gclk [[$inst findITerm GCLK] getNet]
-  set clk [$inst findITerm CLK]
-  if {$gclk eq "NULL" || [$clk getNet] eq "NULL"} continue
-  if {![dict exists [::clock_arrival::at_vertex [lindex [[iterm_pin $clk] vertices] 0] rise 1] core_clk slow]} continue
-  set ports [port_flops [concat {*}[lmap entry [tree_nets $gclk] {lindex $entry 1}]]]
-  if {[llength $ports]} {
-    lappend gates [list $inst $ports]
+# A buffer left without a load goes, with its net.
+foreach name $group_names {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && ![llength [$net getBTerms]] \
+      && ![llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
   }
 }
-set ungated_feeds [feeds [lmap entry [tree_nets $root] {lindex $entry 0}]]
-set left_nets {}
-set gated_moves 0
-foreach gate $gates {
-  lassign $gate inst ports
-  set before [mean_arrival $ports]
-  if {abs($before - $core_mean) <= $far_limit} continue
-  set clk [$inst findITerm CLK]
-  set offset [expr {$before - [arrival [iterm_pin $clk] core_clk slow]}]
-  lappend left_nets [[$clk getNet] getName]
-  lassign [$inst getLocation] cx cy
-  lassign [feed_group gated [list $clk] $ports $offset $cx $cy $ungated_feeds] source measured
-  incr gated_moves
-  puts $report [format "gated_group %s port_registers %d before_ps %.1f after_ps %.1f source %s" [$inst getName] \
-    [llength $ports] $before $measured [$source getName]]
-}
-remove_unloaded $left_nets
-
-# Leaf groups, on the ungated tree and below each gate
-refresh_arrivals
-set trees [list ungated $root]
-foreach gate $gates {
-  lappend trees leaf_port [[[lindex $gate 0] findITerm GCLK] getNet]
-}
-set movers {}
-set left_nets {}
-foreach {kind tree_root} $trees {
-  set nets [tree_nets $tree_root]
-  set groups {}
-  foreach entry $nets {
-    lassign $entry net flops
-    set far {}
-    foreach iterm [port_flops $flops] {
-      set at [arrival [iterm_pin $iterm] core_clk slow]
-      if {abs($at - $core_mean) > $far_limit} {
-        lappend far [list $iterm $at]
-      }
-    }
-    if {[llength $far]} {
-      lappend groups [list $net $far]
-    }
-  }
-  if {![llength $groups]} continue
-  set group_nets [lmap group $groups {lindex $group 0}]
-  set sources [lmap feed [feeds [lmap entry $nets {lindex $entry 0}]] \
-    {expr {[lsearch -exact $group_nets [lindex $feed 0]] < 0 ? $feed : [continue]}}]
-  foreach group $groups {
-    lassign $group net far
-    if {![llength $sources]} {
-      puts $report "port_group_unfed [$net getName] port_registers [llength $far]"
-      continue
-    }
-    lappend left_nets [$net getName]
-    set iterms [lmap mover $far {lindex $mover 0}]
-    lassign [centre $iterms] cx cy
-    lassign [feed_group $kind $iterms $iterms 0.0 $cx $cy $sources] source measured
-    foreach mover $far {
-      lassign $mover iterm at
-      lappend movers [list $iterm $at [$net getName] [$source getName] $measured]
-    }
-  }
-}
-remove_unloaded $left_nets
-refresh_arrivals
+estimate_parasitics -placement
+sta::arrivals_invalid
+sta::worst_slack_cmd max
 foreach mover $movers {
   lassign $mover iterm before old source estimate
-  puts $report [format "port_flop %s before_ps %.1f after_ps %.1f tried_ps %.1f from %s source %s" \
+  puts $report [format "ungated_flop %s before_ps %.1f after_ps %.1f tried_ps %.1f from %s source %s" \
     [[$iterm getInst] getName] $before [arrival [iterm_pin $iterm] core_clk slow] $estimate $old $source]
 }
-puts $report [format "port_core_mean_ps %.1f" $core_mean]
-puts $report "port_gates_moved $gated_moves buffers_added $gated_buffers delay_buffers_added $gated_delays"
-puts $report "port_flops_moved [llength $movers] ungated_buffers_added $ungated_buffers ungated_delay_buffers_added $ungated_delays gated_tree_buffers_added $leaf_port_buffers gated_tree_delay_buffers_added $leaf_port_delays"
+puts $report [format "ungated_core_mean_ps %.1f" $core_mean]
+puts $report "ungated_flops_moved [llength $movers] buffers_added $ungated_buffers delay_buffers_added $ungated_delays"
 
 # Root buffers sit by the clock pins on the north edge, between SRAMs, and may move far.
 detailed_placement -max_displacement {2000 400}
