@@ -21,6 +21,7 @@ step cases make cases-check
 step bench make bench-signoff
 step coverage make coverage
 step mutants make mutants
+step stall_gate make stall-gate
 step reset_x make reset-x
 step lanes make lanes
 step flow make flow-ci

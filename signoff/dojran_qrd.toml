@@ -71,3 +71,10 @@ reason = "flops are swapped to scan flops after synthesis and the chains are sti
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the APB bridge starts a transfer on psel alone and ends it with pready, so penable carries nothing that it needs; the port stays for the bus's signal set"
+
+# EXTRA BENCHES
+# Watches the engine's clock gate cells from inside the design, which the design's own bench may not do
+[[extra_bench]]
+top = "stall_gate_tb"
+files = ["tb/qrd_bench.sv", "tests/stall_gate/stall_gate_tb.sv"]
+plusargs = ["+test=stall +seed=1"]
