@@ -46,12 +46,14 @@ foreach inst [$block getInsts] {
 puts $report "hold_buffers_after_cts $hold_buffers"
 puts $report "hold_buffers_on_sram_inputs $sram_hold_buffers"
 
-# SCAN ENABLE TREE
-# Function mode holds scan_en at 0 by case analysis, so no repair so far has buffered its 16,000
-# loads. It is freed for one electrical repair, which builds its buffer tree.
-unset_case_analysis [get_ports scan_en]
+# SCAN ENABLE TREE AND TEST SELECT
+# Function mode holds scan_en and scan_mode at 0 by case analysis, so no repair so far has buffered
+# scan_en's 16,000 loads or the APB clock mux's select. Both are freed for one electrical repair,
+# which builds their buffer trees. On run route4 the select's inverter (INVx1) sat by the scan_mode
+# port and drove the mux's AO21 151 um away, and sign-off read 0.542 ns of slew at SS there.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -verbose
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 set fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
