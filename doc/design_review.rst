@@ -116,7 +116,12 @@ place4 and the clock trees and routing from runs route1 and route2
        bus stage's data gate, from fft_in_valid, is among the 62 failing
        setup endpoints at SS; in route2e's, after the setup ECO, the worst
        of the 6 failing endpoints is the output packer's out-gate enable,
-       from m_axis_tready (-46.0 ps)
+       from m_axis_tready (-46.0 ps), and in route3's it is the only one
+       left (-75.2 ps). Commit b128fee takes m_axis_tready out of that
+       enable (runs/route4_lanes3.rst), and sign-off's timing run on
+       route4 reads -17.3 ps at SS on 36 of the output register's data
+       inputs, from m_axis_tready through its port buffer and the tree
+       that fans the hold select out to 130 flops
    * - R10
      - The cells limit of 102,000 lets a synthesized netlist of 153,000
        logic cells pass.
@@ -159,7 +164,11 @@ place4 and the clock trees and routing from runs route1 and route2
        at FF on 3 endpoints, none of them at an SRAM (u_sequencer's
        pair_chunk and a held row). In route3, with the synthesis buffers
        kept, 175 of the 3,459 tree-stage hold buffers stand ahead of SRAM
-       inputs (runs/route3_lanes3.rst); route3 has no sign-off figure yet
+       inputs (runs/route3_lanes3.rst), and sign-off on route3 met hold
+       in both modes at SS, TT and FF (+0.09 ps worst at FF); route4 had
+       344 of 3,834 ahead of SRAM inputs, and its timing run reads -4.4 ps
+       of hold at FF in function on 39 endpoints (the coefficient unit's
+       carry operands and the output register's hold loop)
    * - R13
      - The threshold took 100 to 200 cycles after a sub-interval, so 4 to
        22 pairs were decided with a timing-dependent threshold.

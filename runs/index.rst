@@ -150,3 +150,14 @@ reports; a dash means the stage was not reached.
      - +0.09 (FF, both modes)
      - 0
      - route3_lanes3.rst
+   * - route4
+     - a896f2c (clean clone)
+     - 3
+     - ``make signoff`` from a clean clone with the out-gate RTL change, the final mesh at the floorplan and ECO margins; sign-off's timing run read setup -17.3 ps and the misses listed, and the whole run was cut off by a machine restart after 17 checks had passed
+     - 132,455 placed
+     - 18,679
+     - -17.3
+     - -0.43
+     - -4.4 (FF, function); -48.9 (FF, shift)
+     - 0
+     - route4_lanes3.rst

@@ -11,9 +11,9 @@ matrices arrive on a 128-bit AXI4-Stream, results leave on another, APB
 carries configuration and statistics, and a 512-bit bus passes through one
 flop stage.
 
-<img src="runs/img/route3.png" width="560" alt="Routed dojran_qrd, run route3: lanes green, coefficient unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage dark green, output packer dark magenta, registers blue; SRAMs along the north and south edges">
+<img src="runs/img/route4.png" width="560" alt="Routed dojran_qrd, run route4: lanes green, coefficient unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage dark green, output packer dark magenta, registers blue; SRAMs along the north and south edges">
 
-Routed layout of run route3 (final stage of commit fff2f31): lanes green, coefficient
+Routed layout of run route4 (commit a896f2c, first build): lanes green, coefficient
 unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage dark
 green, output packer dark magenta, registers blue. The input and working
 buffers sit on the north edge, the output buffer on the south.
@@ -24,54 +24,66 @@ that decided something are recorded in `runs/`.
 
 ## Targets and results
 
-The block is **not signed off**. Run route3 rebuilt the frozen RTL with
-the synthesis buffers kept and the newer tree, global-route and final
-stages (ECOs by threshold swap, the power grid laid again), and its
-whole `signoff run --record` passed 24 checks, hold and IR drop among
-them. Its verdict was SIGNOFF FAIL because three pending rows had nothing
-left under them (hold in both modes and output setup now pass; the rows
-are removed since); open: setup at SS by 75.2 ps on 3 endpoints,
-slew on 6 pins at SS, clock-pin slew, port-register skew, and the
-mutants. Run route2e (route2's routing through the final stage) ended
-SIGNOFF OPEN with its rows matching. Each figure below names its run and
-commit; route2 was built by commit b7cdc97, route1 by 85ac1bd.
+The block is **not signed off**. Run route4 rebuilt it with `make
+signoff` from a clean clone of commit a896f2c, with the RTL change of
+commit b128fee, to GDS. Sign-off's timing run on it reads setup at SS
+17.3 ps short on the m_axis_tready fan-out, hold at FF 4.4 ps short in
+function and 48.9 ps in shift, slew on the APB clock mux's select net
+and port-register skew (58.6 ps against 44.5 ps); clock-pin slew now
+passes. Its whole `signoff run --record` was cut off by a machine
+restart after 17 checks had passed (LVS, equivalence, gatesim and power
+among them) and electrical and slack had matched their pending rows; IR
+drop, DRC, routing and clocks had not reported, and no verdict was
+written. Route4's files were lost with the restart. A second build of
+the same commit repeated its figures through global routing, and its
+detailed routing was stopped unfinished (runs/route4_lanes3.rst). The
+mutants now pass with an extra bench (commit b6cc4f2). Route3 (the RTL
+before the change) read -75.2 ps of setup on 3 endpoints and met hold.
+Each figure below names its run and commit; route2 was built by commit
+b7cdc97, route1 by 85ac1bd.
 
 | target | measured | run, commit |
 |---|---|---|
 | throughput at least 51.0 M pairs/s | 52.52 M pairs/s | bench workload, 04aa52d |
 | bit exact with output ready low on a quarter of cycles | bit exact, 52.37 M pairs/s | bench ready, 04aa52d |
-| core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | **missed**: sign-off on route3 reads -75.2 ps at SS on 3 of 34,158 endpoints (-0.08 ns in all; the m_axis_tready port to the output packer's out-gate enable); output paths, TT and FF pass. Route2e read -46.0 ps on 6 endpoints and -52.3 ps on 2 output paths, route2 -62.0 ps on 62, route1 -46.8 ps on 198 | whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97); route1, 85ac1bd |
-| placed WNS within 5 % of the period (-45 ps) | met at placement: +17.9 ps with ideal clocks (+7.0 ps in place4) | route2, b7cdc97 |
-| hold 8 ps at FF, every mode | **met** on route3 in both modes at SS, TT and FF (worst +0.09 ps over the 8 ps requirement), after the final stage's hold ECO swapped 3 cells to RVT. Route2 and route2e read -4.5 ps at FF; route1 -6.9 ps at FF and -369 ps at SS in shift | whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97); route1, 85ac1bd |
-| about 51,000 placed cells (ceiling 102,000) | **missed**: 133,885 placed in route3's final layout (123,224 at placement), 138,601 in route2's, 132,656 in route1's | size check on route3, fff2f31; route2, b7cdc97; route1, 85ac1bd |
+| core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | **missed**: sign-off's timing run on route4 reads -17.3 ps at SS on 36 of 34,158 endpoints (-0.43 ns in all; the m_axis_tready port to the output register's data inputs); output paths, TT and FF pass. Route3 read -75.2 ps on 3 endpoints (the out-gate enable), route2e -46.0 ps on 6, route2 -62.0 ps on 62, route1 -46.8 ps on 198 | signoff timing run on route4 (a896f2c); whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97); route1, 85ac1bd |
+| placed WNS within 5 % of the period (-45 ps) | met at placement: +2.4 ps with ideal clocks in route4, both builds (+17.9 ps in route2) | route4, a896f2c; route2, b7cdc97 |
+| hold 8 ps at FF, every mode | **missed** on route4: -4.4 ps at FF in function on 39 endpoints (the coefficient unit's carry operands, the output register's hold loop); in shift -48.9 / -27.9 / -7.0 ps at FF / TT / SS on 112 / 21 / 2 endpoints (u_regs/ack to the APB ack synchronizer). Route3 met hold in both modes (worst +0.09 ps); route2 and route2e -4.5 ps at FF | signoff timing run on route4 (a896f2c); whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97) |
+| about 51,000 placed cells (ceiling 102,000) | **missed**: 132,455 placed in route4's final layout (122,323 at placement), 133,885 in route3's, 138,601 in route2's | size check on route4, a896f2c; route3, fff2f31; route2, b7cdc97 |
 | LANES within 3 to 5, nearest 51,000 cells | 3 | syn1, 9f243a7 |
 | outline 1.4:1, 53 % starting utilization | route2: die 279.4 x 198.7 um, core 275.1 x 194.4 um (1.42:1), 53.0 % at floorplan, 59.3 % final | size check on route2, b7cdc97 |
 | pin sides, macro orientation, signal layers M2 to M7, M7 to M9 power | floorplan check passes on route2's final database | route2, b7cdc97 |
-| SLVT at most 28 % of cells | 2,771 of 133,885 cells (2.07 %) on route3's final database, after the setup ECO's 822 swaps | shares check on route3, fff2f31 |
+| SLVT at most 28 % of cells | 4,099 of 132,455 cells (3.09 %) on route4's final database, after global-route repair and the setup ECO's 1,878 swaps | shares check on route4, a896f2c |
 | full scan, 16 balanced chains | 15,992 scan flops in 16 chains of 999 to 1,000 (42.6 mm of scan wire), scan ports buffered; the shift simulation of the final netlist passes | route2, b7cdc97 |
 | at least 85 % of flops behind clock gates | 99.49 % (15,920 of 16,002 flops) in the final netlist | route2, b7cdc97 |
 | one flop on the 512-bit bus | 513 of 513 bits through exactly one flop | route2, b7cdc97 |
-| clock-pin slew and port-register skew | **missed**: route3 clock-pin slew 75.2 ps at TT on 15 of 16,002 pins (60 ps allowed; route2 259.8 ps on 42); port registers up to 101.8 ps from the mean at SS (the core reset synchronizer, now early) and 104.8 / 107.7 ps at TT / FF (u_out_pack/m_axis_tdata[98], late), 15, 13 and 28 of 804 over 44.5 ps; shift passes | whole signoff runs on route3 (fff2f31) and route2 (b7cdc97) |
-| static IR drop at most 3 % | **met** on route3: VDD 2.32 % (16.2 mV), VSS 2.54 % (17.8 mV) at 77.3 mW on the bench workload, 2.5 mW for each SRAM, fed over the M9 pins, with each M8 strap over an M6 strap of its net; route2e 2.32 % / 2.73 %. Route2's mesh read 3.25 % and 4.35 % (failed), route1 1.47 % | whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97); route1, 85ac1bd |
-| slew, capacitance and port buffers | **missed**: route3 slew on 6 pins at SS, up to 0.365 ns against 0.32 ns (output1427 and the output packer); TT and FF pass; no capacitance over; every switching port buffered. Route2e had 84 pins up to 0.426 ns, route1 166 pins up to 1.1 ns | whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97); route1, 85ac1bd |
-| routing clean, DRC, LVS | **pass** on route3 (with SLVT and RVT swaps and the new M8 mesh), route2e and route2: the kit's deck on 112 of the die's 560 windows, rules that stock blocks also break left aside; router 0 violations; LVS and routing pass. Route1 failed DRC on V8 spacing (16,064) and M7 width (99) | whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97); route1, 85ac1bd |
+| clock-pin slew and port-register skew | **missed**: route4 clock-pin slew passes; port registers up to 56.6 / 58.0 / 58.6 ps from the mean at SS / TT / FF (u_out_pack/set_data[269], late), 91, 2 and 2 of 806 over 44.5 ps; shift passes. Route3 read clock-pin slew 75.2 ps at TT on 15 of 16,002 pins (60 ps allowed) and port registers up to 107.7 ps from the mean | signoff timing run on route4 (a896f2c); whole signoff run on route3 (fff2f31) |
+| static IR drop at most 3 % | **met** on route3 (route4's whole run was cut off before its IR check reported): VDD 2.32 % (16.2 mV), VSS 2.54 % (17.8 mV) at 77.3 mW on the bench workload, 2.5 mW for each SRAM, fed over the M9 pins, with each M8 strap over an M6 strap of its net; route2e 2.32 % / 2.73 %. Route2's mesh read 3.25 % and 4.35 % (failed), route1 1.47 % | whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97); route1, 85ac1bd |
+| slew, capacitance and port buffers | **missed**: route4 slew on 2 pins of the APB clock mux's select net (an INVx1 151 um from the mux's AO21), up to 0.542 ns at SS against 0.32 ns (0.445 ns at TT, 0.399 ns at FF), in both modes; route3's 6 output-packer pins are mended by the slew ECO; no capacitance over; every switching port buffered. Route3 6 pins up to 0.365 ns at SS, route2e 84 pins up to 0.426 ns | signoff timing run on route4 (a896f2c); whole signoff runs on route3 (fff2f31), route2e (b7cdc97) |
+| routing clean, DRC, LVS | route4: LVS passes, router 0 violations; its DRC and routing checks had not reported when the run was cut off. **Pass** on route3 (with SLVT and RVT swaps and the new M8 mesh), route2e and route2: the kit's deck on 112 of the die's 560 windows, rules that stock blocks also break left aside; router 0 violations; LVS and routing pass. Route1 failed DRC on V8 spacing (16,064) and M7 width (99) | whole signoff run on route4, cut off (a896f2c); whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97); route1, 85ac1bd |
 | LANES = 3, 4, 5 run 128/L and 64/L lane cycles per exact and update | LANES 3 and 4 pass; **LANES 5 exact missed**: 28.363 against 25.6 | lanes check, 04aa52d |
-| mutants: 26 of 30 over all modules, 14 of 20 in control | **missed**: 25 of 30; control 17 of 20 | mutants, 04aa52d |
-| coverage of lines and branches at least 90 % | 100 % and 99.0 % | coverage, 04aa52d |
+| mutants: 26 of 30 over all modules, 14 of 20 in control | met with the extra bench stall_gate_tb: 27 of 30 and 17 of 20. The design's own bench alone catches 25 of 30, which a release run, where extra benches do not count, would read as a miss | mutants check (pass), b6cc4f2; 25 of 30 on 04aa52d and b128fee |
+| coverage of lines and branches at least 90 % | 100 % and 98.98 % (583 of 589) with the extra bench; 100 % and 99.0 % before it | coverage, b6cc4f2; 04aa52d |
 | no control output unknown after reset (Icarus, four-state) | passes | reset_x, 04aa52d |
-| final netlist equal to the synthesized one, and to the RTL | equivalence passes with scan_en and scan_mode at 0 (route1); **rtl failed** in route1 on 251 registers, which were false differences: synthesis had renamed the flops of unpacked arrays, and route2 synthesizes them as flat registers ; sign-off on route2 proves all registers' next states equal to the RTL (7 of 51,137 compare points rest on 20,000 random cycles) | signoff logic on route1, 85ac1bd; signoff rtl on route2, b7cdc97 |
+| final netlist equal to the synthesized one, and to the RTL | equivalence passes with scan_en and scan_mode at 0 (route1); **rtl failed** in route1 on 251 registers, which were false differences: synthesis had renamed the flops of unpacked arrays, and route2 synthesizes them as flat registers ; sign-off on route2 proves all registers' next states equal to the RTL (7 of 51,137 compare points rest on 20,000 random cycles); route4's whole run passed both before it was cut off | signoff logic on route1, 85ac1bd; signoff rtl on route2, b7cdc97; whole signoff run on route4, cut off (a896f2c) |
 
 Runs named here are recorded in `runs/` (syn1, place4, route1, route2,
-keepbuf, route2e, route3) or are the CI steps of the same names run on the commit given.
+keepbuf, route2e, route3, route4) or are the CI steps of the same names run on the commit given.
 The cell ceiling of 102,000 is the specification's. Timing through the
 SRAMs rests on the typical-only view of fakeram7_64x256 with a 10 %
 derate either way, so those paths are estimates.
 
 ## Status
 
-The RTL is frozen at commit 04aa52d, whose RTL every run since place4
-has built (declared in runs/route1_lanes3.rst). From here an RTL change
-needs a reason from a report, a review finding or a failing test.
+The RTL was frozen at commit 04aa52d, whose RTL every run from place4 to
+route3 built (declared in runs/route1_lanes3.rst). From there an RTL
+change needs a reason from a report, a review finding or a failing test.
+One change has been made since, in commit b128fee: the output packer's
+out gate no longer takes m_axis_tready into its enable, and the port
+selects the output register's held or offered beat instead. The reason
+is route3's sign-off setup report at SS, whose three failing endpoints
+ended at that enable (-75.2 ps). Run route4 builds this RTL
+(runs/route4_lanes3.rst).
 
 What stands now:
 
@@ -90,58 +102,86 @@ What stands now:
   moved to their sinks, ungated flops off the mean given their own buffer
   and delay, the APB test clock balanced for shift, hold repair at FF in both modes, the scan
   enable's buffer tree, global and detailed routing, the power grid laid
-  again with the M8 mesh over the M6 straps, setup and hold ECOs by
-  threshold swap (LVT to SLVT, LVT to RVT) on extracted wires, fill and
-  the GDS.
+  again (the M8 mesh over the M6 straps, as the floorplan stage lays it
+  from commit b128fee on), setup, slew and hold ECOs by threshold swap
+  (LVT to SLVT, LVT to RVT) on extracted wires with margins of 15 ps for
+  setup and 2 ps for hold, fill and the GDS.
   CI runs the flow through placement with the floorplan and shares checks
   and `signoff run --early`.
-- `make signoff` from a clean clone (run route2): the flow to GDS and the
-  project's own checks ran through (size and clocks fail as listed); its
-  last step, the whole sign-off run, was stopped because it could not end
-  within the session; the whole run with `--record` was made on the same
-  database afterwards (SIGNOFF FAIL, 23 passed, ir failed).
+- `make signoff` from a clean clone (run route4, commit a896f2c at 10
+  threads, detailed routing at 14): synthesis to GDS in 3.4 hours of
+  stage time, then the project's own checks (size and clocks fail as
+  listed). Its sign-off step was stopped and started again by hand with
+  the pending rows brought up to date from a timing-only run on the same
+  layout, and that whole run was cut off by a machine restart. A second
+  build of the same commit from an empty folder repeated every figure
+  through global routing (runs/route4_lanes3.rst).
+- Commit 050b107, after route4: the global-route stage frees scan_mode as
+  well as scan_en for its electrical repair, which buffers the APB clock
+  mux's select net. It was tried on route4's tree database only.
 
 Open, each with its figure above or in `runs/`:
 
-- Route3 ran from placement on in the clone that built route2, by
-  `make signoff` and, after its global-route stage stopped once on
-  legalization (fixed in commit 1c3e0f3), by the flow's targets, with
-  the final stage from commit fff2f31; `make signoff` has not run
-  through from a clean clone since route2. Commit ef7a75b (delay buffers
-  for early ungated flops) came after route3's tree stage and no routed
-  run has it.
-- The floorplan stage still lays the M8 mesh between the M6 straps, on
-  which route2 and route3 were placed and routed, and the final stage
-  lays it again over them; the next full run can lay the final mesh at
-  the floorplan.
+- The tree stage leaves port registers off the core mean: gates with one
+  to three port registers below them come 50 to 90 ps late, since the
+  tree builder clocks a gate as late as a flop. A step that feeds such a
+  gate from an earlier ungated net brought nine of them within 16 ps of
+  the mean on route3's placement estimate, but its first form also fed leaves
+  inside gated trees from their own late trees, which made the bus
+  stage's data tree later with each group, and route4's tree stage was
+  stopped and run without it (runs/route4_lanes3.rst).
+- The APB clock mux's select. Its inverter (INVx1) is placed by the
+  scan_mode port and drives the mux's AO21 151 um away, by the APB
+  bridge. Function mode holds scan_mode at 0 by case analysis, so no
+  electrical repair in the flow buffered the net, and sign-off reads
+  0.542 ns of slew at SS on the AO21's pin. Freeing scan_mode for the
+  global-route stage's electrical repair, as is done for scan_en, gave
+  the net a BUFx6f on route4's tree database and left no pin over the
+  limit on the placement estimate; no routed run has it yet.
+- Hold. Route4's global-route hold repair ended at +10 ps at FF and the
+  legalization after it left -8.1 ps; sign-off's timing run reads
+  -4.4 ps in function and -48.9 ps in shift (the APB ack synchronizer).
+  Shift-mode hold is repaired only at the tree stage, on the placement
+  estimate, and the cause of the routed shift misses was not analysed
+  before route4's files were lost. Route3 met hold. The final stage can
+  only swap thresholds, so these need hold buffers with a routing pass
+  after them.
 - Size. The placed count is 2.4 times the planned 51,000 cells and above
   the specification's ceiling of 102,000, and the clock tree and hold
   repair add 10,000 to 16,000 cells more. Most of it is in the lanes'
   multipliers, the sequencer's held operands and the coefficient unit.
   LANES = 3 is the nearest the sizing rule allows.
-- Setup after the tree. In route1 the worst paths ran from the
-  sequencer's rec_issue register through its fan-out to the bank
-  registers, whose gated branch is clocked earlier than the control
-  branch. In route2 they end at the working buffer's SRAM write data,
-  behind hold buffers, at m_axis_tvalid and at the output packer's skid
-  gate enable; after route2e's setup ECO the worst internal path runs from
-  the m_axis_tready port to the output packer's out-gate enable. The clock-gating checks of the output packer's and
-  unpacker's gates miss because each gate's clock pin is reached a gate
-  and a local tree ahead of the flops that compute its enable; the fix is
-  in the RTL (enables a cycle earlier) or in the tree (gates cloned to
-  their flops).
+- Setup. Route3's last failing endpoints were the output packer's
+  out-gate enable, from m_axis_tready; commit b128fee moved the port to
+  the output register's data inputs. Route4's sign-off reads -17.3 ps at
+  SS on 36 of those inputs (timing run), through the port buffer and the
+  tree that fans the select out to 130 flops. A register on the port is not
+  allowed by the stream's handshake, so the remaining fix is physical
+  (the fan-out tree built with the flops next to the port, or a later
+  clock for them).
 - Synthesis buffers. Route2 removed them before placement; hold repair
   then needed 9,951 buffers after the tree instead of 2,906 (run keepbuf)
   and setup lost 50 ps. The flow keeps them again from commit fac3bf0 on;
   run route3 built with them: 3,191 hold buffers after the tree, 175 ahead
   of SRAM inputs after global routing (route2: 3,044), and setup at -57.4 ps
   (TNS -0.33 ns) on the global-route estimate after repair (route2: -112.0
-  ps, -0.74 ns).
-- Mutants: 25 of 30 over all modules against a bar of 26. The five
-  survivors and the reason each is unseen at the ports stand in
-  `signoff/pending`. A bench check that each clock gate's test enable
-  follows scan_en catches survivor 10, but it has to reach into the
-  design, which the design check forbids, so it is not in the bench.
+  ps, -0.74 ns). Route4: 3,430 and 344, setup -28.1 ps (TNS -0.23 ns).
+- Mutants. The extra bench stall_gate_tb binds a probe to every clock
+  gate cell and fails when a gate of the sequencer, the coefficient unit
+  or a lane clocks while a STATUS read has shown the engine idle with no
+  free output slot and m_axis_tready has stayed low. It catches the
+  sequencer's slot_copy stuck at 1 and the test enable of g_entry[15]'s
+  gate, which the ports do not show. Three survivors of the main draw
+  are left: sigma_hat_q[14] cleared in reset (the first symbol start
+  after a core reset always loads SIGMA_INIT before sigma_hat is read),
+  drain_rows[64] stuck at 1 (bit 0 cannot carry into the kept bits of
+  (x + 2) >> 2) and ready_pointer[0] stuck at 0 (it breaks only a tie
+  with the last granted context, which does not form at LANES = 3). In
+  control, the reset terms of two coefficient-unit stage gates and of
+  the bus stage's data gate survive. The monitor's window opens only
+  after a STATUS read, so the cycles from the ready falling to the gates
+  closing are not timed, and a release run counts the design's own
+  bench alone (25 of 30).
 - The RTL bench, built as `signoff` builds it but started from random
   register values (Verilator's +verilator+rand+reset+1), stops at time 0
   on the SRAM wrapper's read-and-write assertion, which is not held off
@@ -166,13 +206,17 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's checks, the case-file check, `signoff run --only
-lock,design,bench`, coverage and the mutants, the four-state reset
+lock,design,bench`, coverage, the mutants, the stall-gate check, the four-state reset
 simulation, the lane-count check, the flow through placement with the
 floorplan check and the SLVT and gated-flop shares, and `signoff run
 --early` on the placed database. On commit 6883e11 CI took 57 minutes,
-most of it synthesis and timing-driven placement. Listed misses stand in `signoff/pending` (mutants) and
-`tests/lanes/misses.txt` (LANES = 5); either check fails if a listed item
-starts to pass or an unlisted one fails.
+most of it synthesis and timing-driven placement; the stall-gate step,
+added since, took 7 minutes on its own (two Verilator builds). The
+lane-count check's listed miss stands in `tests/lanes/misses.txt`
+(LANES = 5), and the check fails if it starts to pass or an unlisted one
+fails, as `signoff` does with `signoff/pending`. `make stall-gate` runs
+the extra bench on the design and then on a copy whose sequencer reads
+the output buffer as never full, where it must fail.
 `make signoff` runs outside CI. It rebuilds the block from a clean
 checkout to GDS (`make -C flow all`: synthesis, floorplan, scan swap,
 power grid, placement, chain stitching, clock trees with repair, global
@@ -190,7 +234,8 @@ final database and netlist, and last the full `signoff run`:
 | `tests/reset_x/run.sh` | no control output unknown after reset, four-state, in Icarus | on a copy of the RTL whose out_valid keeps its value in reset and whose m_axis_tvalid is not gated (m_axis_tvalid x) |
 
 Detailed routing runs at 14 threads (`ROUTE_THREADS`), the other stages
-at 8; a rebuild repeats a run's figures only at the same counts. In run
+at `THREADS` (8 unless given; route4 ran at 10); a rebuild repeats a
+run's figures only at the same counts. In run
 route2 the stages took 4.0 hours (14,314 s), detailed routing 152
 minutes of it at a peak of 48.2 GB, above the machine's 47 GB: a 16 GB
 swap file (not part of the project) carried the rest.
