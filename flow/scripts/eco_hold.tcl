@@ -71,8 +71,19 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -max_utilization 80 -verbose
 
 # LEGALIZATION OF THE NEW CELLS
-# Detailed placement makes room for the new buffers; the cells that it moves are routed again.
+# The cells that were placed before repair are locked, so that only new and resized cells move and
+# few routed nets lose their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement -max_displacement {2000 400}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 foreach corner {slow fast} {
   foreach check {max min} {
