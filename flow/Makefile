@@ -9,24 +9,20 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # DESIGN SOURCES
-# The project's RTL (design.json's list, SRAM model aside) once every file of it exists, else the stand-in.
-# DESIGN_SOURCE=rtl or DESIGN_SOURCE=standin forces one.
-RTL_LIST := $(if $(wildcard $(ROOT)/design.json),$(filter-out rtl/model/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))')))
-RTL_FILES := $(addprefix $(ROOT)/,$(RTL_LIST))
-RTL_COMPLETE := $(if $(RTL_LIST),$(if $(filter-out $(wildcard $(RTL_FILES)),$(RTL_FILES)),,yes))
-DESIGN_SOURCE ?= $(if $(RTL_COMPLETE),rtl,standin)
-ifeq ($(DESIGN_SOURCE),rtl)
-  DESIGN_SOURCES := $(RTL_FILES)
-else
-  DESIGN_SOURCES := $(sort $(wildcard $(BUILD)/standin/*.sv))
+# design.json's list, the SRAM model aside
+RTL_LIST := $(filter-out rtl/model/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))'))
+DESIGN_SOURCES := $(addprefix $(ROOT)/,$(RTL_LIST))
+ifeq ($(RTL_LIST),)
+  $(error no RTL files read from $(ROOT)/design.json)
+endif
+ifneq ($(filter-out $(wildcard $(DESIGN_SOURCES)),$(DESIGN_SOURCES)),)
+  $(error RTL files missing: $(filter-out $(wildcard $(DESIGN_SOURCES)),$(DESIGN_SOURCES)))
 endif
 
-# The stand-in runs in a folder of its own, so the RTL's results stay where signoff looks.
-RUN := $(if $(filter standin,$(DESIGN_SOURCE)),$(BUILD)/standin_run,$(BUILD))
-RESULTS := $(RUN)/results
-REPORTS := $(RUN)/reports
-LOGS := $(RUN)/logs
-STAMPS := $(RUN)/stamps
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
 
 # SYNTHESIS
 # The platform sets DONT_USE_CELLS itself, so ours must come from the command line.
@@ -34,7 +30,7 @@ STAMPS := $(RUN)/stamps
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # LANES=N overrides the RTL's default lane count (3 to 5) for a sizing run.
 LANES ?=
-ORFS_WORK := $(RUN)/orfs
+ORFS_WORK := $(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/dojran_qrd/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
 	FLOW_DIR=$(FLOW_DIR) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_THREADS) \
@@ -130,7 +126,7 @@ bus: $(RESULTS)/6_final.odb
 	grep -q "^BUS FAIL: 2 of 513" $(LOGS)/bus_self_test.log && echo "bus self test: two swapped bits caught"
 
 clocks: $(RESULTS)/6_final.odb
-	CLOCKS_DB=$(RESULTS)/6_final.odb CLOCKS_TEST_DIR=$(RUN)/clocks_self_test bash ../tests/clocks/run_self_test.sh | tail -1
+	CLOCKS_DB=$(RESULTS)/6_final.odb CLOCKS_TEST_DIR=$(BUILD)/clocks_self_test bash ../tests/clocks/run_self_test.sh | tail -1
 	CLOCKS_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_clocks.tcl > $(LOGS)/clocks.log 2>&1 || { grep CLOCKS $(LOGS)/clocks.log; exit 1; }
 	grep CLOCKS $(LOGS)/clocks.log
 
@@ -257,7 +253,7 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.hash
 
 # GDS
 # KLayout streams the DEF with the cells' GDS. The SRAM abstract has no layout, so it stays an empty cell.
-OBJECTS := $(RUN)/objects
+OBJECTS := $(BUILD)/objects
 # The final stage's ECO uses RVT cells besides LVT and SLVT.
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
