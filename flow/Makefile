@@ -38,9 +38,13 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FL
 	$(if $(LANES),VERILOG_TOP_PARAMS="LANES $(LANES)")
 
 # FLOORPLAN
-CORE_UTILIZATION ?= 53
-CORE_ASPECT ?= 1.4
-DIE_MARGIN ?= 2.16
+# The outline is fixed at RTL freeze, so that a later RTL change cannot grow it. The core is what
+# 53 % utilization gave on the frozen netlist at 1.4:1 (run route4: 15,890.3 um^2 of cells and
+# 12,448.8 um^2 of SRAM), rounded to 90 steps of 8 rows and 5,094 sites: 275.076 x 194.400 um.
+# A margin of 2.16 um around it gives a die of 279.396 x 198.720 um, 55,521.6 um^2 against the
+# specification's 55,800 um^2.
+DIE_AREA := 0 0 279.396 198.720
+CORE_AREA := 2.16 2.16 277.236 196.560
 MACRO_HALO ?= 1.0
 BUS_BAND_HEIGHT ?= 30
 SCAN_CHAINS ?= 16
@@ -57,7 +61,7 @@ PLACE_DENSITY ?= 0.65
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 TIME := /usr/bin/time -f '%e s, %M kB'
-export FLOW_HOME PLATFORM_DIR NUM_THREADS RESULTS REPORTS LOGS CORE_UTILIZATION CORE_ASPECT DIE_MARGIN \
+export FLOW_HOME PLATFORM_DIR NUM_THREADS RESULTS REPORTS LOGS DIE_AREA CORE_AREA \
 	MACRO_HALO BUS_BAND_HEIGHT SCAN_CHAINS PLACE_DENSITY FLOW_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 SCRIPT_LIB := scripts/setup.tcl scripts/checks.tcl
@@ -163,7 +167,7 @@ $(REPORTS)/cells_by_unit.txt: $(STAMPS)/cells.hash
 
 FLOORPLAN_INPUTS := $(RESULTS)/1_synth.v scripts/floorplan.tcl scripts/pins.tcl $(SCRIPT_LIB)
 $(STAMPS)/floorplan.hash: FORCE $(FLOORPLAN_INPUTS)
-	$(call stamp,$(FLOORPLAN_INPUTS),$(CORE_UTILIZATION) $(CORE_ASPECT) $(DIE_MARGIN) $(MACRO_HALO) $(BUS_BAND_HEIGHT))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(DIE_AREA) $(CORE_AREA) $(MACRO_HALO) $(BUS_BAND_HEIGHT))
 
 $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.hash
 	$(TIME) -o $(LOGS)/2_1_floorplan.time $(OPENROAD) scripts/floorplan.tcl > $(LOGS)/2_1_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_1_floorplan.log; exit 1; }

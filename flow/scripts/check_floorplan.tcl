@@ -6,9 +6,6 @@ proc verdict {ok what} {
     incr ::failures
   }
 }
-proc near {a b tolerance} {
-  return [expr {abs($a - $b) <= $tolerance}]
-}
 proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
@@ -24,18 +21,34 @@ foreach inst [$floorplan getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
-set utilization [expr {100 * $area / (double([$core dx]) * [$core dy])}]
-verdict [near $utilization $::env(CORE_UTILIZATION) 1.0] [format "utilization at floorplan %.2f %% (target %s +-1)" $utilization $::env(CORE_UTILIZATION)]
+puts [format "      utilization at floorplan %.2f %%" [expr {100 * $area / (double([$core dx]) * [$core dy])}]]
 
 # OUTLINE
+# The placed die and core must be exactly the flow's fixed outline.
 read_db [setting PLACED_DB $results/3_place.odb]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
+proc box_um {box} {
+  return [format "%.3f %.3f %.3f %.3f" [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+proc same_box {box figures} {
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[llength $figures] != 4} {
+    return 0
+  }
+  foreach corner $corners figure $figures {
+    if {$corner != [dbu $figure]} {
+      return 0
+    }
+  }
+  return 1
+}
+verdict [same_box $die $::env(DIE_AREA)] [format "die %s um, %.1f um^2 (fixed: %s)" [box_um $die] [expr {[microns [$die dx]] * [microns [$die dy]]}] $::env(DIE_AREA)]
+verdict [same_box $core $::env(CORE_AREA)] "core [box_um $core] um (fixed: $::env(CORE_AREA))"
 set same [expr {[$core xMin] == [[$floorplan getCoreArea] xMin] && [$core yMax] == [[$floorplan getCoreArea] yMax] && [$core dx] == [[$floorplan getCoreArea] dx] && [$core dy] == [[$floorplan getCoreArea] dy]}]
 verdict $same "placed core equals the floorplan's core"
-set aspect [expr {double([$core dx]) / [$core dy]}]
-verdict [near $aspect $::env(CORE_ASPECT) 0.02] [format "aspect %.3f:1, long edges north and south (target %s:1)" $aspect $::env(CORE_ASPECT)]
+puts [format "      aspect %.3f:1" [expr {double([$core dx]) / [$core dy]}]]
 
 # MACROS
 # North: input and working buffers flush with the north core edge; south: output buffer flush with the south edge.

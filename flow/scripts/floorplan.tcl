@@ -6,7 +6,8 @@ link_design dojran_qrd
 set block [ord::get_db_block]
 
 # OUTLINE
-# Core = (standard cells + macros) / utilization on the synthesized netlist, 1.4:1, long edges north and south.
+# The die and core are the flow's fixed figures; the netlist's utilization, (standard cells +
+# macros) / core, is only reported.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,23 +26,29 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-# The height is a whole number of 2.16 um (8 rows, 45 M4 tracks), so SRAMs flush with the north
-# edge still have their pins on M4 tracks and need no snapping.
+lassign $::env(DIE_AREA) die_left die_bottom die_right die_top
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
+# The height must be a whole number of 2.16 um (8 rows, 45 M4 tracks), so SRAMs flush with the
+# north edge still have their pins on M4 tracks and need no snapping.
 set height_step [expr {8 * $row_height}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $height_step) * $height_step}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set margin $::env(DIE_MARGIN)
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+if {abs($core_height / $height_step - round($core_height / $height_step)) > 1e-6} {
+  flow_fail "core height $core_height um is not a whole number of $height_step um"
+}
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  flow_fail "core width $core_width um is not a whole number of $site_width um sites"
+}
+initialize_floorplan -site asap7sc7p5t -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $platform/openRoad/make_tracks.tcl
 
 set report [open $reports/floorplan.txt w]
 puts $report [format "standard_cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "die_width_um %.3f" [expr {$die_right - $die_left}]]
+puts $report [format "die_height_um %.3f" [expr {$die_top - $die_bottom}]]
+puts $report [format "die_area_um2 %.1f" [expr {($die_right - $die_left) * ($die_top - $die_bottom)}]]
 puts $report [format "core_width_um %.3f" $core_width]
 puts $report [format "core_height_um %.3f" $core_height]
 puts $report [format "utilization_pct %.2f" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -80,10 +87,6 @@ set south [pair_up $output_buffer]
 set sram_master [[ord::get_db] findMaster fakeram7_64x256]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
-set core_left $margin
-set core_right [expr {$margin + $core_width}]
-set core_bottom $margin
-set core_top [expr {$margin + $core_height}]
 set north_count [llength [concat {*}$north]]
 set channel [expr {floor(($core_width - $north_count * $sram_width) / [llength $north] / $site_width) * $site_width}]
 set halo $::env(MACRO_HALO)

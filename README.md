@@ -99,7 +99,9 @@ What stands now:
   99.0 %), and coverage and the mutants run in CI.
 - The flow to GDS (runs route1, route2, route2e and route3): synthesis with hierarchy kept
   and unpacked arrays as flat registers, scan flop swap, a floorplan
-  derived from the data flow, the power grid with M5 to M9 straps and a
+  derived from the data flow on an outline fixed at RTL freeze (die
+  279.396 x 198.720 um, 55,521.6 um^2, the core that 53 % utilization
+  gave on the frozen netlist; the specification allows 55,800 um^2), the power grid with M5 to M9 straps and a
   cut pitch for each via layer, tie cells and port buffers, placement
   with bounded timing repair, 16 scan chains stitched by placement and
   gated clock with buffered scan ports, clock trees with the SRAMs on the
@@ -258,7 +260,7 @@ final database and netlist, and last the full `signoff run`:
 
 | own check | what it holds | seen to fail |
 |---|---|---|
-| `make -C flow floorplan-final` | outline, aspect, macro places, pin sides and layers, 16 balanced chains | with CORE_ASPECT=1.2 against the 1.39:1 core |
+| `make -C flow floorplan-final` | the fixed die and core, macro places, pin sides and layers, 16 balanced chains; reports the utilization at floorplan | with CORE_AREA 5.04 um narrower than the placed core |
 | `make -C flow shares-final` | SLVT at most 28 % of cells, at least 85 % of flops behind clock gates | with its bounds moved past the figures |
 | `make -C flow size` | placed cells within the ceiling of 102,000, utilization, outline | on every database so far (a listed miss) |
 | `make -C flow bus` | each of the 513 bus bits passes through exactly one flop | with two D inputs swapped in memory |
