@@ -97,9 +97,12 @@ image-final: $(RESULTS)/6_final.odb $(RESULTS)/5_1_grt.odb
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(LOGS)/layout_image_congestion.log 2>&1
 	test -s $(REPORTS)/final.png && test -s $(REPORTS)/congestion.png
 
-ci-flow: place
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory shares
+# CI stops after global placement and judges that database; repair and legalization run in the full flow.
+ci-flow: $(RESULTS)/3_1_global_place.odb $(RESULTS)/2_1_floorplan.odb
+	@for stage in 1_synth 2_1_floorplan 2_2_scan 2_3_pdn 3_1_global_place; do echo "$$stage: $$(cat $(LOGS)/$$stage.time)"; done
+	PLACED_DB=$(RESULTS)/3_1_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_global.log
+	SHARES_DB=$(RESULTS)/3_1_global_place.odb $(OPENROAD) scripts/check_shares.tcl > $(LOGS)/shares_global.log 2>&1 || { tail -5 $(LOGS)/shares_global.log; exit 1; }
+	tail -3 $(LOGS)/shares_global.log
 
 # SLVT share and gated-flop share of the placed design
 shares: $(RESULTS)/3_place.odb
@@ -134,8 +137,8 @@ clocks: $(RESULTS)/6_final.odb
 	CLOCKS_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_clocks.tcl > $(LOGS)/clocks.log 2>&1 || { grep CLOCKS $(LOGS)/clocks.log; exit 1; }
 	grep CLOCKS $(LOGS)/clocks.log
 
-early: $(RESULTS)/3_place.odb
-	cd $(ROOT) && signoff run signoff/dojran_qrd.toml --early $(RESULTS)/3_place.odb
+early: $(RESULTS)/3_1_global_place.odb
+	cd $(ROOT) && signoff run signoff/dojran_qrd.toml --early $(RESULTS)/3_1_global_place.odb
 
 clean:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(ORFS_WORK)
@@ -192,6 +195,16 @@ $(STAMPS)/place.hash: FORCE $(PLACE_INPUTS)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 	$(TIME) -o $(LOGS)/3_place.time $(OPENROAD) scripts/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -20 $(LOGS)/3_place.log; exit 1; }
+
+# Global placement alone, for CI: place.tcl cut after the line that writes its global placement, so
+# that CI places exactly as the flow does. The place stage writes the same database on its way.
+$(STAMPS)/global_place.hash: FORCE $(PLACE_INPUTS)
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place.hash
+	grep -qx 'write_stage 3_1_global_place' scripts/place.tcl || { echo "scripts/place.tcl writes no 3_1_global_place"; exit 1; }
+	sed '/^write_stage 3_1_global_place$$/q' scripts/place.tcl > $(BUILD)/global_place.tcl
+	$(TIME) -o $(LOGS)/3_1_global_place.time $(OPENROAD) $(BUILD)/global_place.tcl > $(LOGS)/3_1_global_place.log 2>&1 || { tail -20 $(LOGS)/3_1_global_place.log; exit 1; }
 
 SCAN_STITCH_INPUTS := $(RESULTS)/3_place.odb scripts/scan_stitch.tcl $(SCRIPT_LIB)
 $(STAMPS)/scan_stitch.hash: FORCE $(SCAN_STITCH_INPUTS)

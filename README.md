@@ -114,8 +114,8 @@ What stands now:
   from commit b128fee on), setup, slew and hold ECOs by threshold swap
   (LVT to SLVT, LVT to RVT) on extracted wires with margins of 15 ps for
   setup and 2 ps for hold, fill and the GDS.
-  CI runs the flow through placement with the floorplan and shares checks
-  and `signoff run --early`.
+  CI runs the flow through global placement with the floorplan and
+  shares checks and `signoff run --early` on that database.
 - `make signoff` from a clean clone (run route4, commit a896f2c at 10
   threads, detailed routing at 14): synthesis to GDS in 3.4 hours of
   stage time, then the project's own checks (size and clocks fail as
@@ -242,9 +242,12 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's checks, the case-file check, `signoff run --only
 lock,design,bench`, coverage, the mutants, the stall-gate check, the four-state reset
-simulation, the lane-count check, the flow through placement with the
-floorplan check and the SLVT and gated-flop shares, and `signoff run
---early` on the placed database. On commit 6883e11 CI took 57 minutes,
+simulation, the lane-count check, the flow through global placement
+with the floorplan check and the SLVT and gated-flop shares, and `signoff
+run --early` on the global placement database. CI's placement is the
+place stage's own script cut after global placement, so electrical and
+timing repair, legalization and the placement reports run only in the
+full flow. On commit 6883e11 CI took 57 minutes,
 most of it synthesis and timing-driven placement; the stall-gate step,
 added since, took 7 minutes on its own (two Verilator builds). The
 lane-count check's listed miss stands in `tests/lanes/misses.txt`
