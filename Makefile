@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/dojran_qrd.toml
 THREADS        ?= 8
 PYTHON         ?= python3
 
-.PHONY: ci model cases cases-check bench-signoff coverage mutants stall-gate early flow-ci reset-x lanes signoff clean
+.PHONY: ci model cases cases-check bench-signoff coverage mutants stall-gate size-self-test early flow-ci reset-x lanes signoff clean
 
 # CI: everything a landing must pass, in order
 ci:
@@ -33,6 +33,10 @@ mutants:
 # The extra bench on the design, then on a copy with the sequencer's slot copy stuck at 1
 stall-gate:
 	bash tests/stall_gate/run.sh --self-test
+
+# The size check on a three-cell database, with the locked limits and with bad copies of them
+size-self-test:
+	bash tests/size/run_self_test.sh
 
 flow-ci:
 	$(MAKE) -C flow ci-flow NUM_THREADS=$(THREADS)

@@ -123,7 +123,8 @@ shares-final: $(RESULTS)/6_final.odb
 	tail -3 $(LOGS)/shares_final.log
 
 size: $(RESULTS)/6_final.odb
-	SIZE_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_size.tcl > $(LOGS)/size.log 2>&1 || { grep -v "^\[" $(LOGS)/size.log | tail -7; exit 1; }
+	SIZE_TEST_DIR=$(BUILD)/size_self_test bash ../tests/size/run_self_test.sh | tail -1
+	SIZE_LIMITS=$(ROOT)/signoff/dojran_qrd.limits.toml SIZE_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_size.tcl > $(LOGS)/size.log 2>&1 || { grep -v "^\[" $(LOGS)/size.log | tail -7; exit 1; }
 	grep -v "^\[" $(LOGS)/size.log | tail -7
 
 bus: $(RESULTS)/6_final.odb

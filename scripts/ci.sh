@@ -24,6 +24,7 @@ step mutants make mutants
 step stall_gate make stall-gate
 step reset_x make reset-x
 step lanes make lanes
+step size_self_test make size-self-test
 step flow make flow-ci
 step early make early
 

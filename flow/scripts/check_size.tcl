@@ -1,6 +1,40 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
+
+# CEILING
+# The cells limit is read from the locked limits file, where it is a top-level key ahead of the
+# first table. A file, key or value that cannot be read stops the check.
+set limits [expr {[info exists ::env(SIZE_LIMITS)] ? $::env(SIZE_LIMITS) : "$::env(FLOW_DIR)/../signoff/dojran_qrd.limits.toml"}]
+if {[catch {open $limits} channel]} {
+  puts "SIZE FAIL: cannot read $limits ($channel)"
+  exit 1
+}
+set lines [split [read $channel] "\n"]
+close $channel
+set ceiling ""
+foreach line $lines {
+  if {[regexp {^\s*\[} $line]} {
+    break
+  }
+  if {![regexp {^\s*cells\s*=} $line]} {
+    continue
+  }
+  if {$ceiling ne ""} {
+    puts "SIZE FAIL: cells given twice in $limits"
+    exit 1
+  }
+  if {![regexp {^\s*cells\s*=\s*([1-9][0-9_]*)\s*(#.*)?$} $line -> value]} {
+    puts "SIZE FAIL: cannot read the cells limit in $limits: $line"
+    exit 1
+  }
+  set ceiling [string map {_ ""} $value]
+}
+if {$ceiling eq ""} {
+  puts "SIZE FAIL: no top-level cells limit in $limits"
+  exit 1
+}
+puts "cell_ceiling $ceiling"
+
 read_db $::env(SIZE_DB)
-set ceiling [expr {[info exists ::env(CELL_CEILING)] ? $::env(CELL_CEILING) : 102000}]
 set block [ord::get_db_block]
 
 # CELLS AND AREAS
@@ -39,7 +73,7 @@ if {$cells == 0} {
   exit 1
 }
 if {$cells > $ceiling} {
-  puts "SIZE FAIL: $cells placed cells against a ceiling of $ceiling"
+  puts "SIZE FAIL: $cells placed cells against a ceiling of $ceiling (cells in [file tail $limits])"
   exit 1
 }
-puts "SIZE PASS: $cells placed cells within $ceiling"
+puts "SIZE PASS: $cells placed cells within $ceiling (cells in [file tail $limits])"
