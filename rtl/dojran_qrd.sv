@@ -320,6 +320,7 @@ module dojran_qrd #(
 
   qrd_work_buffer u_work_buffer (
     .clk       (clk),
+    .rst_n     (core_rst_n),
     .wb0_rd_en (wb0_rd_en),
     .wb0_wr_en (wb0_wr_en),
     .wb0_addr  (wb0_addr),

@@ -40,6 +40,7 @@ module qrd_in_buffer (
 
   qrd_sram_64x256 u_ib0 (
     .clk   (clk),
+    .rst_n (rst_n),
     .rd_en (pop),
     .wr_en (wr_en[0]),
     .addr  (sram_addr),
@@ -49,6 +50,7 @@ module qrd_in_buffer (
 
   qrd_sram_64x256 u_ib1 (
     .clk   (clk),
+    .rst_n (rst_n),
     .rd_en (pop),
     .wr_en (wr_en[1]),
     .addr  (sram_addr),
@@ -58,6 +60,7 @@ module qrd_in_buffer (
 
   qrd_sram_64x256 u_ib2 (
     .clk   (clk),
+    .rst_n (rst_n),
     .rd_en (pop),
     .wr_en (wr_en[2]),
     .addr  (sram_addr),

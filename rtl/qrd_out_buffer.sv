@@ -39,6 +39,7 @@ module qrd_out_buffer (
 
   qrd_sram_64x256 u_ob0 (
     .clk   (clk),
+    .rst_n (rst_n),
     .rd_en (read_grant),
     .wr_en (wr_en),
     .addr  (sram_addr),
@@ -48,6 +49,7 @@ module qrd_out_buffer (
 
   qrd_sram_64x256 u_ob1 (
     .clk   (clk),
+    .rst_n (rst_n),
     .rd_en (read_grant),
     .wr_en (wr_en),
     .addr  (sram_addr),
@@ -57,6 +59,7 @@ module qrd_out_buffer (
 
   qrd_sram_64x256 u_ob2 (
     .clk   (clk),
+    .rst_n (rst_n),
     .rd_en (read_grant),
     .wr_en (wr_en),
     .addr  (sram_addr),

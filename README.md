@@ -215,10 +215,6 @@ Open, each with its figure above or in `runs/`:
   after a STATUS read, so the cycles from the ready falling to the gates
   closing are not timed, and a release run counts the design's own
   bench alone (25 of 30).
-- The RTL bench, built as `signoff` builds it but started from random
-  register values (Verilator's +verilator+rand+reset+1), stops at time 0
-  on the SRAM wrapper's read-and-write assertion, which is not held off
-  during reset. `signoff`'s bench runs start from zero and do not see it.
 - LANES = 5 misses its exact rate in the lane-count check (28.363 lane
   cycles per exact against 25.6); it is listed in `tests/lanes/misses.txt`.
 - The bus stage's flops are placed at the east edge, next to fft_out, so
