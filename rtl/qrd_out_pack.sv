@@ -22,6 +22,8 @@ module qrd_out_pack (
 
   localparam int SymStartBit = 384 + 281;
   localparam int IndexLsb    = 384 + 282;
+  localparam int Copies      = 8;
+  localparam int CopyWidth   = (130 + Copies - 1) / Copies;   // beat bits selected by one pointer copy
 
   logic         read_pending;     // read data is on rd_data this cycle
   logic [767:0] set_data;
@@ -34,25 +36,24 @@ module qrd_out_pack (
   logic         beat_last;
   logic         beat_user;
   logic         push;
+  logic         pop;
 
-  logic [127:0] skid_data;
-  logic         skid_last;
-  logic         skid_user;
-  logic         skid_valid;
-  logic         out_valid;
-  logic         out_load;
+  logic [1:0][127:0] entry_data;
+  logic [1:0]        entry_last;
+  logic [1:0]        entry_user;
+  logic [1:0]        entry_load;
+  logic              write_pointer;
+  (* keep *)
+  logic [Copies-1:0] read_pointer;  // equal copies, each selecting its own group of port bits
+  logic [1:0]        count;         // beats held in the entries
 
   logic         set_clk;
   logic         control_clk;
-  logic         skid_clk;
-  logic         out_clk;
-  logic         handshake_clk;
 
   // SET FETCH
-  // A read is issued when the set register is empty or gives up its last beat
-  // at this edge, so the read data is always taken in the following cycle.
-  assign read_request = head_written && !read_pending &&
-                        (!set_valid || (beat[5] && !skid_valid));
+  // A read is issued when the set register is empty or pushes its last beat at this edge, so the
+  // read data is always taken in the following cycle.
+  assign read_request = head_written && !read_pending && (!set_valid || (push && beat[5]));
 
   qrd_clock_gate u_set_gate (
     .clk         (clk),
@@ -68,7 +69,6 @@ module qrd_out_pack (
   // BEAT SELECT
   assign set_sym_start = set_data[SymStartBit];
   assign set_index     = set_sym_start ? 11'd0 : pair_count;
-  assign push          = set_valid && !skid_valid;
 
   always_comb begin
     beat_data = '0;
@@ -82,6 +82,10 @@ module qrd_out_pack (
     beat_user = beat[0] && set_sym_start;
   end
 
+  // SET AND BEAT CONTROL
+  // The beat counter and the write pointer move on a push only, never on m_axis_tready.
+  assign push = set_valid && !count[1];
+
   qrd_clock_gate u_control_gate (
     .clk         (clk),
     .enable      (read_grant | read_pending | push | !rst_n),
@@ -91,17 +95,19 @@ module qrd_out_pack (
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      read_pending <= 1'b0;
-      set_valid    <= 1'b0;
-      beat         <= 6'b000001;
-      pair_count   <= '0;
+      read_pending  <= 1'b0;
+      set_valid     <= 1'b0;
+      beat          <= 6'b000001;
+      pair_count    <= '0;
+      write_pointer <= 1'b0;
     end else begin
       read_pending <= read_grant;
       if (read_pending) begin
         set_valid <= 1'b1;
         beat      <= 6'b000001;
       end else if (push) begin
-        beat <= {beat[4:0], beat[5]};
+        beat          <= {beat[4:0], beat[5]};
+        write_pointer <= !write_pointer;
         if (beat[5]) begin
           set_valid  <= 1'b0;
           pair_count <= set_index + 11'd1;
@@ -110,88 +116,70 @@ module qrd_out_pack (
     end
   end
 
-  // SKID ENTRY
-  qrd_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (push | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
+  // OUTPUT ENTRIES
+  // The two entries are the m_axis port registers. They are clocked ungated, like every port
+  // register, so that their clock arrives at the core mean, and they load from registered state
+  // alone. m_axis_tready only reaches the pointer copies, the count and the pair-out flag.
+  assign entry_load[0] = push && !write_pointer;
+  assign entry_load[1] = push && write_pointer;
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= beat_data;
-    skid_last <= beat_last;
-    skid_user <= beat_user;
-  end
-
-  // OUTPUT REGISTER
-  // m_axis_tready arrives late in the cycle, so it only reaches data inputs:
-  // the select of the output register's hold multiplexer and the two valid
-  // flags. The out gate opens whenever a beat is offered, from registered
-  // state only, because a gate's enable is due a clock-tree stage earlier than
-  // a register's data (the function-mode setup report at SS on the first
-  // routed layouts, run route3, showed the enable path 75.2 ps late).
-  // The set register and the beat counter see the registered skid_valid.
-  assign out_load = !out_valid || m_axis_tready;
-
-  qrd_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (skid_valid || push || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    if (out_load) begin
-      if (skid_valid) begin
-        m_axis_tdata <= skid_data;
-      end else begin
-        m_axis_tdata <= beat_data;
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (entry_load[e]) begin
+        entry_data[e] <= beat_data;
       end
     end
   end
 
-  // Side-band flags are reset so that no control output is unknown after reset
-  always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
-      m_axis_tlast <= 1'b0;
-      m_axis_tuser <= 1'b0;
-    end else if (out_load) begin
-      if (skid_valid) begin
-        m_axis_tlast <= skid_last;
-        m_axis_tuser <= skid_user;
-      end else begin
-        m_axis_tlast <= beat_last;
-        m_axis_tuser <= beat_user;
+  // Side-band bits are reset so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (!rst_n) begin
+        entry_last[e] <= 1'b0;
+        entry_user[e] <= 1'b0;
+      end else if (entry_load[e]) begin
+        entry_last[e] <= beat_last;
+        entry_user[e] <= beat_user;
       end
     end
   end
 
-  qrd_clock_gate u_handshake_gate (
-    .clk         (clk),
-    .enable      (out_valid | skid_valid | push | stat_pair_out | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (handshake_clk)
-  );
+  // READ SIDE
+  assign pop = m_axis_tvalid && m_axis_tready;
 
-  always_ff @(posedge handshake_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid     <= 1'b0;
-      skid_valid    <= 1'b0;
+      read_pointer  <= '0;
+      count         <= 2'd0;
       stat_pair_out <= 1'b0;
     end else begin
-      out_valid     <= out_load ? (skid_valid || push) : 1'b1;
-      skid_valid    <= skid_valid ? !out_load : (push && !out_load);
-      stat_pair_out <= out_valid && m_axis_tready && m_axis_tlast;
+      if (pop) begin
+        read_pointer <= ~read_pointer;
+      end
+      count         <= count + 2'(push) - 2'(pop);
+      stat_pair_out <= pop && m_axis_tlast;
     end
   end
 
-  assign m_axis_tvalid = out_valid & rst_n;
+  // The beat is selected after the registers. Each pointer copy drives the selects of 17 bits or
+  // fewer, so that no single flop fans out to all 130.
+  always_comb begin
+    for (int b = 0; b < 128; b++) begin
+      m_axis_tdata[b] = entry_data[read_pointer[b / CopyWidth]][b];
+    end
+    m_axis_tlast = entry_last[read_pointer[128 / CopyWidth]];
+    m_axis_tuser = entry_user[read_pointer[129 / CopyWidth]];
+  end
+
+  assign m_axis_tvalid = (|count) & rst_n;
 
   // PROTOCOL CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(read_pending && set_valid));
+      assert (count != 2'd3);
+      assert (write_pointer == (read_pointer[0] ^ (count == 2'd1)));
+      assert (read_pointer == '0 || read_pointer == '1);
     end
   end
 
