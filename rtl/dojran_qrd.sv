@@ -454,7 +454,6 @@ module dojran_qrd #(
   qrd_bus_stage u_bus_stage (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
     .fft_in_data   (fft_in_data),
     .fft_in_valid  (fft_in_valid),
     .fft_out_data  (fft_out_data),

@@ -38,19 +38,14 @@ module qrd_in_unpack (
   logic [127:0] beat_data;
   logic         beat_last;
   logic         beat_user;
-  logic         clk_port;
 
   assign s_axis_tready = tready_q & rst_n;
   assign transfer      = s_axis_tvalid & s_axis_tready;
 
-  qrd_clock_gate u_cg_port (
-    .clk         (clk),
-    .enable      (transfer | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (clk_port)
-  );
-
-  always_ff @(posedge clk_port) begin
+  // The beat registers take the ports at every edge, with no gate and no enable, so that their
+  // clock arrives at the core mean and s_axis_tvalid fans out to no select. What they hold counts
+  // only in the cycle after a transfer: every use below is qualified by beat_valid.
+  always_ff @(posedge clk) begin
     beat_data <= s_axis_tdata;
     beat_last <= s_axis_tlast;
     beat_user <= s_axis_tuser;
