@@ -119,13 +119,13 @@ Ports
      - 512
      - clk
      - east
-     - fft_in_data one cycle later
+     - fft_in_data one cycle later, on every cycle
    * - fft_out_valid
      - out
      - 1
      - clk
      - east
-     - fft_in_valid one cycle later
+     - fft_in_valid one cycle later, low in a core reset
    * - apb_paddr
      - in
      - 12
@@ -262,17 +262,25 @@ real and non-negative; after an update it is complex.
 
 m_axis_tuser is set on beat 0 of a set whose H[281] is set, and
 m_axis_tlast on beat 5. m_axis_tdata, m_axis_tlast and m_axis_tuser hold
-while m_axis_tvalid is high and m_axis_tready is low.
+while m_axis_tvalid is high and m_axis_tready is low. While m_axis_tvalid
+is low they carry no beat and are not defined, except that m_axis_tlast
+and m_axis_tuser are never unknown after a core reset.
 
 Pass-through bus
 ----------------
 
-fft_out_valid equals fft_in_valid of the previous clk edge, and while it
-is high fft_out_data equals fft_in_data of that edge, so a valid word has a
-latency of exactly one cycle. The data flops load only with a valid word,
-to save clock power, so fft_out_data is not defined while fft_out_valid is
-low. fft_out_valid is low from a core reset until the first edge after its
-release; fft_out_data is not reset.
+fft_out_valid and fft_out_data are fft_in_valid and fft_in_data
+registered at each clk edge, so a valid word has a latency of exactly one
+cycle. The data flops have no enable and load at every edge, so
+fft_out_data follows fft_in_data whether or not fft_in_valid is high. It is
+defined only while fft_out_valid is high, and it is not reset.
+
+fft_out_valid is low after every clk edge from the first one at which
+rst_n is low through the second edge after rst_n rises. From the third
+edge on it follows fft_in_valid again. A word offered at an edge in that
+span is dropped. A word taken at the last edge before rst_n falls is still
+presented for one cycle. An rst_n transition within a setup time of a clk
+edge may act one edge later.
 
 Registers
 ---------
@@ -431,6 +439,9 @@ Where requests meet
      - not accepted: s_axis_tready is low
    * - m_axis_tready while rst_n is low
      - ignored: m_axis_tvalid is low
+   * - fft_in_valid high at an edge while rst_n is low, or at the first
+       two edges after rst_n rises
+     - the word is dropped and fft_out_valid is low in the next cycle
    * - input-buffer write and dispatch read of the same SRAM
      - the write goes first and the read waits one cycle
    * - output-buffer write and packer read of the same SRAM

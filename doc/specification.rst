@@ -94,7 +94,8 @@ Units and data flow
      - OB0 to OB2, 64 result slots
    * - output packer
      - ``qrd_out_pack``
-     - six beats per result set, m_axis port registers
+     - six beats per result set, two-entry output queue whose entries are
+       the m_axis port registers
    * - registers
      - ``qrd_apb_bridge``, ``qrd_regs``
      - APB slave on pclk, handshake crossing, register file on clk
@@ -577,6 +578,9 @@ threshold. A pair is dispatched only when its output slot (its sequence
 number mod 64) is free, so work in flight always has a slot and output
 backpressure never holds the lanes in the middle of a pair.
 
+The synchronized core reset takes priority over every load enable, so a
+register with a reset returns to its reset value whatever its enable.
+
 The budget unit prepares the values that a symbol start latches in advance.
 After a write that changes CYCLES_PER_PAIR, PAIRS_PER_SYMBOL,
 WINDOW_PER_PAIR, ALLOWANCE or BETA this takes about 15 cycles, and a
@@ -588,10 +592,43 @@ have nothing to issue: no context or update in flight, and either no
 committed pair in the input buffer or no free output slot. Each half of the
 die registers its own copy of the output ready and the buffer flags and
 decodes the stall locally, so the stall acts on the cycle after the ready
-changes. The stall drives the enables of the engine's clock gates, so an
-idle engine draws no clock power; every gate enable is settled before that
-gate's clock edge. The synchronized core reset forces every gate enable on
-and the stall off, so synchronous resets reach every register.
+changes. The copy of the output ready is the output buffer's registered
+slot flag, so m_axis_tready itself reaches none of these copies. The stall
+drives the enables of the engine's clock gates, so the engine draws no
+clock power while idle; every gate enable is settled before that gate's
+clock edge. The port registers and the stall copies are not gated (see
+`Floorplan and clocking`_) and are clocked in every cycle. The
+synchronized core reset forces every gate enable on and the stall off, so
+synchronous resets reach every register.
+
+Output stage
+~~~~~~~~~~~~
+
+The packer reads a result set from the output buffer into a 768-bit set
+register and offers its six beats in turn to a two-entry output queue.
+The entries are the m_axis port registers, and the beat leaving is
+selected after them by a registered read pointer:
+
+- push = set_valid and count < 2. A push writes the offered beat into the
+  entry at the write pointer, and moves the write pointer and the one-hot
+  beat counter on. The push of beat 5 empties the set register.
+- pop = m_axis_tvalid and m_axis_tready. A pop moves the read pointer on.
+- count, 0 to 2, follows push and pop, and m_axis_tvalid is count > 0
+  ANDed with the synchronized core reset.
+- A read of the next set is requested when the set register is empty or
+  pushes beat 5 at this edge, and no read is in flight. The output-buffer
+  slot is freed at that read.
+
+The entries load from registered state alone, and m_axis_tready reaches
+only the read pointer, the count and the pair-out statistic flag. The read
+pointer is kept as 8 equal copies, each driving the selects of at most 17
+of the 130 port bits, to avoid one flop fanning out to all of them. A count
+of 3 (from scan or a fault) allows no push and drains through a pop.
+
+With m_axis_tready high a set leaves in 6 consecutive cycles, and
+m_axis_tvalid is low for one cycle before the next set, because the next
+read is requested only as beat 5 is pushed. At 7 cycles a set against 22
+cycles a pair at the budget, this costs no throughput.
 
 Clocks, resets and modes
 ------------------------
@@ -613,8 +650,10 @@ Clocks, resets and modes
      - APB slave and its side of the handshake
 
 rst_n (core) and presetn (APB) are active low, asserted asynchronously and
-released through ``qrd_reset_sync``. Other flops reset synchronously or not
-at all, so every flop except the synchronizers' has a scan twin. The
+released through ``qrd_reset_sync``, two flops deep, so the synchronized
+reset rises at the second clock edge after its port rises. Other flops
+reset synchronously or not at all, so every flop except the synchronizers'
+has a scan twin. The
 handshake outputs of each domain (s_axis_tready and m_axis_tvalid, and
 apb_pready) are ANDed with that domain's synchronized reset, so no transfer
 completes on the edge after a reset asserts.
@@ -681,3 +720,45 @@ clock-to-output at FF, so the SRAM clock branches are delayed or hold
 buffers are placed in the pin channels, and their count is recorded.
 LVT is the base flavour; SLVT goes only to critical paths, at most 28 % of
 cells. At least 85 % of flops sit behind clock gates.
+
+Every core-domain register on a port path is clocked from the ungated core
+clock tree. These registers must be clocked within 5 % of the period
+(44.5 ps) of the core clock's mean arrival at every corner, and a gate with
+few registers below it is clocked late. A port register is one whose D
+input cone holds a core-domain input port, or whose output reaches a
+core-domain output port with no register between, in function mode. The
+list is taken from the synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - port path
+   * - bus stage data, fft_out_valid
+     - 513
+     - fft_in to D, Q to fft_out
+   * - unpacker beat registers (data, last, user), beat_valid
+     - 131
+     - s_axis to D
+   * - unpacker tready_q
+     - 1
+     - s_axis_tvalid to D, Q to s_axis_tready
+   * - output entries (data, last, user)
+     - 260
+     - Q to m_axis
+   * - output read pointer copies, count
+     - 10
+     - m_axis_tready to D, Q to m_axis
+   * - pair-out statistic flag
+     - 1
+     - m_axis_tready to D
+   * - core reset synchronizer, second stage
+     - 1
+     - Q to s_axis_tready and m_axis_tvalid
+
+The bus stage's data flops and the unpacker's beat registers load at every
+edge with no enable, and their valid flags carry the meaning. The other
+port registers hold with load enables. The chain ends that drive scan_out
+are port registers as well, so they must be ungated flops when the chains
+are stitched after placement.

@@ -60,7 +60,7 @@ b7cdc97, route1 by 85ac1bd.
 | pin sides, macro orientation, signal layers M2 to M7, M7 to M9 power | floorplan check passes on route2's final database | route2, b7cdc97 |
 | SLVT at most 28 % of cells | 4,099 of 132,455 cells (3.09 %) on route4's final database, after global-route repair and the setup ECO's 1,878 swaps | shares check on route4, a896f2c |
 | full scan, 16 balanced chains | 15,992 scan flops in 16 chains of 999 to 1,000 (42.6 mm of scan wire), scan ports buffered; the shift simulation of the final netlist passes | route2, b7cdc97 |
-| at least 85 % of flops behind clock gates | 99.49 % (15,920 of 16,002 flops) in the final netlist | route2, b7cdc97 |
+| at least 85 % of flops behind clock gates | 99.49 % (15,920 of 16,002 flops) in the final netlist; 93.78 % (15,015 of 16,011) in the synthesized netlist once the port registers left the gates | route2, b7cdc97; synthesis of 0ee8d1d |
 | one flop on the 512-bit bus | 513 of 513 bits through exactly one flop | route2, b7cdc97 |
 | clock-pin slew and port-register skew | **missed**: route4 clock-pin slew passes; port registers up to 56.6 / 58.0 / 58.6 ps from the mean at SS / TT / FF (u_out_pack/set_data[269], late), 91, 2 and 2 of 806 over 44.5 ps; shift passes. Route3 read clock-pin slew 75.2 ps at TT on 15 of 16,002 pins (60 ps allowed) and port registers up to 107.7 ps from the mean | whole signoff run on route4 (a896f2c layout, 80200d3 checks); whole signoff run on route3 (fff2f31) |
 | static IR drop at most 3 % | **met** on route4: VDD 2.19 %, VSS 2.50 % at 77.1 mW on the bench workload, 2.5 mW for each SRAM, fed over the M9 pins; route3 2.32 % / 2.54 %, route2e 2.32 % / 2.73 %. Route2's mesh read 3.25 % and 4.35 % (failed), route1 1.47 % | whole signoff run on route4 (a896f2c layout, 80200d3 checks); whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97); route1, 85ac1bd |
@@ -89,6 +89,21 @@ selects the output register's held or offered beat instead. The reason
 is route3's sign-off setup report at SS, whose three failing endpoints
 ended at that enable (-75.2 ps). Run route4 builds this RTL
 (runs/route4_lanes3.rst).
+
+Three changes follow route4, with no placed or routed run yet. Commit
+ab5fbaf replaces the packer's output register with a two-entry output
+queue: the entries are the m_axis port registers and load from registered
+state only, the beat is selected after them by a read pointer kept in 8
+copies, and m_axis_tready reaches 11 flops instead of the 130-bit hold
+select (route4's setup report, -17.3 ps at SS). Commit 0ee8d1d moves every
+core-domain port register onto the ungated clock (route4's port-register
+skew, 58.6 ps against 44.5 ps): the bus stage's data flops and the
+unpacker's beat registers load at every edge, and their valid flags carry
+the meaning. Commit fae952a holds the SRAM wrapper's read-and-write
+assertion off until the synchronized reset has acted, which a bench run
+from random register values tripped at time 0. The 12 bench runs, the
+coverage, the four-state reset simulation, the lane-count check and the
+stall-gate check pass on this RTL; the mutants have not been run on it.
 
 What stands now:
 
@@ -188,10 +203,8 @@ Open, each with its figure above or in `runs/`:
   out-gate enable, from m_axis_tready; commit b128fee moved the port to
   the output register's data inputs. Route4's sign-off reads -17.3 ps at
   SS on 36 of those inputs, through the port buffer and the
-  tree that fans the select out to 130 flops. A register on the port is not
-  allowed by the stream's handshake, so the remaining fix is physical
-  (the fan-out tree built with the flops next to the port, or a later
-  clock for them).
+  tree that fans the select out to 130 flops. Commit ab5fbaf takes the
+  port off those selects (above); its timing needs a routed run.
 - Synthesis buffers. Route2 removed them before placement; hold repair
   then needed 9,951 buffers after the tree instead of 2,906 (run keepbuf)
   and setup lost 50 ps. The flow keeps them again from commit fac3bf0 on;
@@ -211,7 +224,9 @@ Open, each with its figure above or in `runs/`:
   (x + 2) >> 2) and ready_pointer[0] stuck at 0 (it breaks only a tie
   with the last granted context, which does not form at LANES = 3). In
   control, the reset terms of two coefficient-unit stage gates and of
-  the bus stage's data gate survive. The monitor's window opens only
+  the bus stage's data gate survive (commit b6cc4f2; the bus stage has no
+  gate from commit 0ee8d1d on, and the mutants have not been drawn again
+  since). The monitor's window opens only
   after a STATUS read, so the cycles from the ready falling to the gates
   closing are not timed, and a release run counts the design's own
   bench alone (25 of 30).
