@@ -3,14 +3,18 @@ Dojran-QRD design review
 
 The findings below came from reading the plan against the requirements
 before the RTL was written. R1 to R15 are from the first reading and S1 and
-S2 from a second one. Each has a concrete failing case, the fix taken (or
-the reason for none) and the test or run that covers it. The status says
-what was run, on which commit, and a row stays open until its test passes
-on the design as it stands. Bench results are from `signoff run --only
-lock,design,bench` on commit 04aa52d (all 12 runs pass), the lane figures
-from tests/lanes/run_lanes.sh on the same commit, placement from run
-place4 and the clock trees and routing from runs route1 and route2
-(runs/).
+S2 from a second one. A1 to A11 are findings on the output stage that
+replaced the output register after RTL freeze (commit ab5fbaf), and B1 to
+B9 on moving the core-domain port registers off the clock gates (commit
+0ee8d1d); only the findings that needed action are listed. Each has a
+concrete failing case, the fix taken (or the reason for none) and the test
+or run that covers it. The status says what was run, on which commit, and
+a row stays open until its test passes on the design as it stands. Bench
+results are from `signoff run --only lock,design,bench` on commit 04aa52d
+(all 12 runs pass) and, for the A and B rows, on commit 0ee8d1d (all 12
+pass), the lane figures from tests/lanes/run_lanes.sh on the same commits,
+placement from run place4 and the clock trees and routing from runs route1
+and route2 (runs/). The A and B rows have no placed or routed run yet.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +221,233 @@ place4 and the clock trees and routing from runs route1 and route2
      - bench run reset_core (traffic starting on a symbol boundary loses
        nothing); bench run protocol
      - closed: bench runs reset_core and protocol pass
+   * - A1
+     - The next set's read, written as "count is not 2 or the last beat is
+       not pushed", is requested in nearly every cycle: set B is loaded
+       over set A at beat 2, and A's beats 2 to 5 are lost.
+     - high
+     - A read is requested when the set register is empty or pushes beat 5
+       at this edge, and no read is in flight. The term uses registered
+       state only.
+     - bench runs workload, ready, steady and lone (every beat compared,
+       in order)
+     - closed: all 12 bench runs pass on commit ab5fbaf and on 0ee8d1d
+   * - A2
+     - With the set register empty while a read is still in flight, a
+       second read is issued, and set C lands over B at beat 1.
+     - medium
+     - The read-pending term stays in the request, set_valid rises only
+       when the data lands, and a read that meets an output-buffer write
+       stays requested until it is granted.
+     - the packer's assertion that no read lands on a full set register,
+       active in every bench run; bench run ready
+     - closed: no assertion fires and bench run ready passes on 0ee8d1d
+   * - A3
+     - A beat counter that advances on a transfer at the ports, as the
+       output register's did, puts m_axis_tready back on the 128-bit beat
+       select and loses beats when both entries are full.
+     - medium
+     - The beat counter, the set flag and the write pointer move on a push
+       only. A push is set_valid with count below 2 and never includes a
+       pop.
+     - bench run ready (ready low on a quarter of cycles, bit exact); the
+       count and pointer assertions in every run
+     - closed: bench run ready passes bit exact at 52.37 M pairs/s on
+       0ee8d1d, as on 04aa52d
+   * - A4
+     - Entries behind a clock gate, or behind a load enable that the reset
+       sits inside, leave m_axis_tlast and m_axis_tuser unknown after
+       power-up, because the reset acts only when an entry loads.
+     - medium
+     - The entries run on the ungated clock, and the synchronous reset of
+       their last and user bits comes ahead of the load enable. The data
+       bits are not reset.
+     - four-state reset simulation (tests/reset_x); bench run reset_core
+     - closed: both pass on 0ee8d1d. The four-state simulation fails (22
+       unknown samples of m_axis_tlast and m_axis_tuser) on a copy whose
+       reset sits inside the load enable
+   * - A5
+     - After clock latency, OCV and uncertainty the register-to-port path
+       has about 280 to 335 ps, and one read pointer fanned out to 130
+       selects could take most of it.
+     - medium
+     - The read pointer is kept as 8 copies, each driving at most 17
+       selects. The output delay counts from the core clock's mean
+       arrival at the registers, and the port registers are held near that
+       mean (B1, B2).
+     - synthesized netlist (8 pointer flops, each with its own driver to
+       its selects); setup at SS on a routed run
+     - open: synthesis of 0ee8d1d keeps the 8 copies, and its netlist,
+       timed at SS with ideal clocks and no wires, reads +299.1 ps from
+       the entries to m_axis_tdata (+407.7 ps on 3efa857) and +266.5 ps
+       from m_axis_tready (+232.3 ps); no placed or routed run of this RTL
+   * - A6
+     - m_axis_tready was said to reach three flops, while the stall's
+       copies of the output ready were not counted. If the output slot were
+       freed on the last beat's transfer, the port would also reach the
+       slot logic.
+     - low
+     - The slot is freed at the set's read, and the stall copies take the
+       output buffer's registered slot flag. m_axis_tready reaches 11
+       flops: the 8 pointer copies, the count and the pair-out flag (133
+       before, on commit 3efa857).
+     - cone query on the synthesized netlist (B1)
+     - closed: on 0ee8d1d the query finds exactly these 11 flops in the
+       port's input cones, and no stall copy
+   * - A7
+     - With ready high, a set's first beat leaves one cycle after the last
+       beat of the set before, so one beat a cycle holds only within a
+       set.
+     - low
+     - The specification states the idle cycle (7 cycles a set). Closing
+       it would need another holding register or bring the ready into the
+       read request.
+     - bench run workload (throughput)
+     - closed: 52.52 M pairs/s on 0ee8d1d, as on 04aa52d; the bench does
+       not check the idle cycle itself
+   * - A8
+     - A count of 3 (from scan or a fault) passed the test "count is not
+       2", so a push wrapped it to 0 and entries were offered with
+       m_axis_tvalid low.
+     - low
+     - A push needs the count's high bit low, and m_axis_tvalid is a
+       count other than 0, so a count of 3 drains through a pop.
+     - assertion that the count is never 3, in every bench run
+     - closed for the assertion on 0ee8d1d; the recovery from 3 is not
+       simulated
+   * - A9
+     - The change did not say whether the entries are gated. Gated entries
+       come late against the mean, ungated ones lower the gated share.
+     - low
+     - Ungated with load enables, like every port register (B1). The
+       gated share stays above 85 % (B8).
+     - gated-flop count on the synthesized netlist
+     - closed on the synthesized netlist of 0ee8d1d (B8)
+   * - A10
+     - While m_axis_tvalid is low the ports now show the other entry (the
+       second-last beat, m_axis_tlast low), and the specification's unit
+       table named an output register.
+     - low
+     - The interface states that m_axis_tdata, m_axis_tlast and
+       m_axis_tuser are defined only while m_axis_tvalid is high, and never
+       unknown for the side-band bits after reset. The bench judges them
+       only with m_axis_tvalid high. Unit table updated.
+     - all 12 bench runs, with the bench unchanged
+     - closed: all pass on 0ee8d1d
+   * - A11
+     - m_axis_tvalid gated by the rst_n pin, a pop on m_axis_tready alone,
+       or pointers that drift apart would each lose or repeat a beat
+       around a reset.
+     - low
+     - m_axis_tvalid is a count other than 0 ANDed with the synchronized
+       reset, a pop is m_axis_tvalid and m_axis_tready, the pair-out flag
+       is reset, and assertions hold the write pointer to the read pointer
+       plus the count (mod 2) and the copies equal.
+     - bench runs reset_core and ready; the assertions in every run
+     - closed: all pass on 0ee8d1d
+   * - B1
+     - The port-register list was written by hand and missed the reset
+       synchronizer's second stage, which reaches s_axis_tready and
+       m_axis_tvalid through the handshake ANDs; the stall copies, counters
+       on the raw transfer and gate enables from ports were left unchecked.
+     - high
+     - The list is taken from the synthesized netlist by a cone query in
+       function mode (specification, Floorplan and clocking): 917 flops,
+       all on the ungated clock. No gate enable, SRAM pin or stall copy is
+       reached from a port. The tree stage does not yet fail on a gated
+       port register, and the early check does not report their arrivals.
+     - cone query on the synthesized netlist; sign-off's port-skew check
+       (clocks) on a routed run
+     - open: the query passes on 0ee8d1d's synthesized netlist; the flow's
+       own check and a routed run are missing
+   * - B2
+     - Ungated branches were taken to arrive at the core mean, but the mean
+       is over 16,000 flops, 94 % of them gated, and OCV, corner drift,
+       detours, hold buffers on shared trunks or useful skew can each put
+       a port register past 44.5 ps.
+     - high
+     - None in the RTL. The tree stage must balance the ungated port
+       registers to the mean, keep SRAM delay on leaf branches, leave port
+       registers out of useful skew, and take the handshake ANDs' reset
+       from the synchronizer ahead of the reset tree.
+     - sign-off's clocks check (port skew) at SS, TT and FF on a routed
+       run
+     - open: no placed or routed run of 0ee8d1d
+   * - B3
+     - A load-enable multiplexer on the s_axis beat registers moves
+       s_axis_tvalid from one gate enable to 130 selects, the structure
+       that failed setup on m_axis_tready.
+     - medium
+     - The beat registers take the ports at every edge with no enable, and
+       beat_valid qualifies them. Every use in the unpacker (the take,
+       restart and discard terms, and the input-buffer, distance and
+       symbol loads) is qualified by beat_valid in the same cycle.
+     - bench runs protocol, subint_gaps, reset_core and workload; setup at
+       SS from s_axis on a routed run
+     - closed for function on 0ee8d1d; timing open until a routed run
+   * - B4
+     - With load enables in place of gates, a reset written inside the
+       enable acts only on a load, so side-band outputs stay unknown after
+       power-up.
+     - medium
+     - The synchronized reset takes priority over every load enable
+       (specification, Flow control and stall). The unpacker's beat
+       registers have no enable.
+     - four-state reset simulation; bench run reset_core
+     - closed: both pass on 0ee8d1d, and the four-state simulation fails
+       on the copy of A4
+   * - B5
+     - With the bus data flops loading at every edge, the interface
+       sentence that they load only with a valid word is false, and
+       fft_out_data changes while fft_out_valid is low.
+     - medium
+     - The interface text is replaced. fft_out_data is defined only while
+       fft_out_valid is high; the bench compares it only then, and the
+       four-state check treats it as data.
+     - bench run bus (random data and valid) and every run with bus
+       traffic
+     - closed: all pass on 0ee8d1d
+   * - B6
+     - "Reset by the core reset" allowed a synchronous, an ANDed or an
+       asynchronous reset of fft_out_valid, each dropping other words at
+       the ports.
+     - medium
+     - A synchronous reset from the two-flop synchronized reset, with no
+       AND. The interface gives the edge counts and a row under Where
+       requests meet, and the specification the synchronizer's depth.
+     - the bench's bus check, which models the two-flop synchronizer, in
+       bench runs reset_core (bus traffic through the reset) and bus
+     - closed: both pass on 0ee8d1d
+   * - B7
+     - In function mode the chain tails drive scan_out, which has an
+       output delay, so they are port registers; a gated flop or a bus
+       flop as a tail fails the port skew or loads the bus's output path.
+     - medium
+     - None in the RTL (scan_out is low until the chains are stitched).
+       The stitcher must take the tails among ungated flops other than the
+       bus flops and the synchronizers, and keep ungated flops together in
+       a chain.
+     - sign-off's clocks check on a routed run; the scan shift simulation
+     - open: the flow does not choose the chain ends yet
+   * - B8
+     - The gated share after the change was estimated by hand, and a gate
+       inserted by synthesis would undo the change.
+     - low
+     - Counted on the synthesized netlist: 15,015 of 16,011 flops
+       (93.78 %) behind clock gates, against the specification's 85 %
+       (15,920 of 16,002 on commit 3efa857). All 166 gate cells are the
+       RTL's.
+     - gated-flop count on the synthesized netlist; the shares check on
+       the final database
+     - open for the final database; met on the synthesized netlist of
+       0ee8d1d
+   * - B9
+     - The bus flops and the other port registers now clock in every cycle,
+       about 1.4 to 2.7 mW more by estimate, and the bus flops sit in the
+       band with the sparsest straps.
+     - low
+     - The specification says the port registers clock in every cycle.
+       The power and IR drop figures are to be read with the workload's
+       activity on these flops, and the bus flops spread along the band.
+     - sign-off's power and IR checks on a routed run
+     - open: no routed run of 0ee8d1d
