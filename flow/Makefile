@@ -58,11 +58,13 @@ MAX_ROUTING_LAYER ?= M7
 
 # PLACEMENT
 PLACE_DENSITY ?= 0.65
+# The bus stage's 513 scan flops (about 170 um^2) in a 16 um slice of the 30 um band
+BUS_REGION_WIDTH ?= 16
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 TIME := /usr/bin/time -f '%e s, %M kB'
 export FLOW_HOME PLATFORM_DIR NUM_THREADS RESULTS REPORTS LOGS CORE_UTILIZATION CORE_ASPECT DIE_MARGIN \
-	MACRO_HALO BUS_BAND_HEIGHT SCAN_CHAINS PLACE_DENSITY FLOW_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+	MACRO_HALO BUS_BAND_HEIGHT BUS_REGION_WIDTH SCAN_CHAINS PLACE_DENSITY FLOW_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 SCRIPT_LIB := scripts/setup.tcl scripts/checks.tcl
 
@@ -188,7 +190,7 @@ $(RESULTS)/2_3_pdn.odb: $(STAMPS)/pdn.hash
 
 PLACE_INPUTS := $(RESULTS)/2_3_pdn.odb scripts/place.tcl scripts/pins.tcl constraints/func.sdc $(SCRIPT_LIB)
 $(STAMPS)/place.hash: FORCE $(PLACE_INPUTS)
-	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(BUS_REGION_WIDTH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 	$(TIME) -o $(LOGS)/3_place.time $(OPENROAD) scripts/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -20 $(LOGS)/3_place.log; exit 1; }

@@ -31,6 +31,32 @@ foreach name {scan_mode scan_en} {
 puts "place: [expr {$cells_tied - $cells_synthesis}] tie cells added,\
   [expr {[llength [$block getInsts]] - $cells_tied}] port buffers"
 
+# BUS STAGE REGION
+# The bus stage's flops stand at mid-width in the mid-height band, so that the 512-bit bus runs
+# half the width into its flops and half out, as the floorplan plan gives it. Left to the timing
+# driven placer, they gathered at the east edge (run route4) and fft_in crossed the whole width.
+set core [$block getCoreArea]
+set bus_middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set bus_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set bus_half_width [dbu [expr {$::env(BUS_REGION_WIDTH) / 2.0}]]
+set bus_half_height [dbu [expr {$::env(BUS_BAND_HEIGHT) / 2.0}]]
+set bus_region [odb::dbRegion_create $block bus_stage]
+$bus_region setRegionType INCLUSIVE
+odb::dbBox_create $bus_region [expr {$bus_middle_x - $bus_half_width}] [expr {$bus_middle_y - $bus_half_height}] \
+  [expr {$bus_middle_x + $bus_half_width}] [expr {$bus_middle_y + $bus_half_height}]
+set bus_group [odb::dbGroup_create $bus_region bus_stage]
+set bus_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_bus_stage/* [$inst getName]]} {
+    $bus_group addInst $inst
+    incr bus_cells
+  }
+}
+if {$bus_cells < 513} {
+  flow_fail "$bus_cells cells of the bus stage found, at least 513 flops expected"
+}
+puts "place: $bus_cells bus stage cells in a [expr {2 * [microns $bus_half_width]}] um region at mid-width"
+
 # GLOBAL PLACEMENT
 # A first pass without pins finds where each interface's logic wants to be; pins are then placed
 # within their regions, and the second pass is timing and routability driven.

@@ -41,6 +41,10 @@ set count [llength $flops]
 if {$count < $chains} {
   flow_fail "$count scan flops for $chains chains"
 }
+# Every chain shifts on the rising edge; a falling-edge flop would need its own place in the chain.
+if {$falling} {
+  flow_fail "$falling falling-edge scan flops; the chains are planned for rising-edge flops only"
+}
 puts "scan: $count scan flops ($falling falling edge), [llength $non_scan] flops left out"
 
 # CHAIN ORDER BY PORT POSITION
@@ -59,8 +63,7 @@ set ranking [lmap entry [lsort -real -index 1 $ranking] {lindex $entry 0}]
 # STRIPS
 # Flops are split by x into strips of equal count (lengths differ by one at most). Inside a strip
 # they are walked north to south in bands, alternating east and west, with the band height that
-# minimizes the expected walk for the strip's density. Falling-edge flops go to the end of their
-# chain, after every rising-edge flop, so no rising-edge flop ever takes data from a falling-edge one.
+# minimizes the expected walk for the strip's density.
 proc serpentine {flops} {
   if {[llength $flops] < 2} {
     return $flops
@@ -112,30 +115,6 @@ proc untangle {flops first last} {
   return [lmap index [lrange $order 1 end-1] {lindex $flops $index}]
 }
 
-# CHAIN ENDS
-# In function mode the scan ports are timed against core_clk, so a chain that starts or ends on a
-# flop of the APB bridge (apb_clk) would put a port budget on a clock crossing. The nearest core
-# flop is moved to each end instead.
-proc apb_flop {flop} {
-  return [string match u_apb_bridge/* [[lindex $flop 0] getName]]
-}
-proc core_ends {order} {
-  set core [lsearch -all -exact [lmap flop $order {apb_flop $flop}] 0]
-  if {![llength $core]} {
-    flow_fail "a chain holds APB bridge flops only"
-  }
-  if {[apb_flop [lindex $order 0]]} {
-    set index [lindex $core 0]
-    set order [linsert [lreplace $order $index $index] 0 [lindex $order $index]]
-  }
-  if {[apb_flop [lindex $order end]]} {
-    set core [lsearch -all -exact [lmap flop $order {apb_flop $flop}] 0]
-    set index [lindex $core end]
-    set order [linsert [lreplace $order $index $index] end [lindex $order $index]]
-  }
-  return $order
-}
-
 # CLOCK GROUPS
 # A shift path between flops on different gated clocks carries the skew between their trees, and
 # each such link then needs hold buffers. Inside a strip the flops of one gated clock are therefore
@@ -168,9 +147,55 @@ proc by_clock {flops first last} {
   return $order
 }
 
-set sorted [lsort -integer -index 1 $flops]
-set base [expr {$count / $chains}]
-set longer [expr {$count % $chains}]
+# CHAIN ENDS
+# In function mode the scan ports are timed against core_clk, so the first and last flop of every
+# chain are port registers and must be clocked within the specification's port skew of the core
+# mean. Flops on the core clock itself, behind no gate, are the ones the tree stage balances to
+# that mean; each chain starts at the nearest such flop to its scan_in and ends at the nearest to
+# its scan_out. The APB flops and every gated flop stay inside the chains.
+set core_clock_net [[port clk] getNet]
+set free {}
+set gated {}
+foreach flop $flops {
+  set net [[[lindex $flop 0] findITerm CLK] getNet]
+  if {$net eq $core_clock_net} {
+    lappend free $flop
+  } else {
+    lappend gated $flop
+  }
+}
+if {[llength $free] < 2 * $chains} {
+  flow_fail "[llength $free] flops on the core clock without a gate, [expr {2 * $chains}] needed for the chain ends"
+}
+proc take_nearest {point} {
+  lassign $point x y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $::free {
+    set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set flop [lindex $::free $best]
+  set ::free [lreplace $::free $best $best]
+  return $flop
+}
+set heads [dict create]
+set tails [dict create]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lassign [dict get $pins $chain] entry exit
+  dict set heads $chain [take_nearest $entry]
+  dict set tails $chain [take_nearest $exit]
+}
+set inner [concat $gated $free]
+
+set sorted [lsort -integer -index 1 $inner]
+set base [expr {[llength $inner] / $chains}]
+set longer [expr {[llength $inner] % $chains}]
 set start 0
 set plan [dict create]
 for {set strip 0} {$strip < $chains} {incr strip} {
@@ -178,16 +203,11 @@ for {set strip 0} {$strip < $chains} {incr strip} {
   set members [lrange $sorted $start [expr {$start + $length - 1}]]
   incr start $length
   set chain [lindex $ranking $strip]
-  lassign [dict get $pins $chain] entry exit
-  set rising [lsearch -all -inline -index 3 $members 0]
-  set trailing [serpentine [lsearch -all -inline -index 3 $members 1]]
-  if {[llength $trailing]} {
-    set rising [by_clock $rising $entry [lrange [lindex $trailing 0] 1 2]]
-    set trailing [untangle $trailing [lrange [lindex $rising end] 1 2] $exit]
-  } else {
-    set rising [by_clock $rising $entry $exit]
-  }
-  dict set plan $chain [core_ends [concat $rising $trailing]]
+  set head [dict get $heads $chain]
+  set tail [dict get $tails $chain]
+  set entry [lrange $head 1 2]
+  set exit [lrange $tail 1 2]
+  dict set plan $chain [concat [list $head] [by_clock $members $entry $exit] [list $tail]]
 }
 
 # PLACEHOLDER DRIVERS
