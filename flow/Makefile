@@ -148,9 +148,10 @@ clean:
 
 # CONTENT STAMPS
 # A stage reruns only when the hash of its input files and settings changes, not when a file is touched.
+# Paths are left out of the hash, so that a checkout elsewhere takes on the same build folder.
 define stamp
 	@mkdir -p $(STAMPS) $(RESULTS) $(REPORTS) $(LOGS)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -c1-64; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -202,7 +203,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 # Global placement alone, for CI: place.tcl cut after the line that writes its global placement, so
 # that CI places exactly as the flow does. The place stage writes the same database on its way.
 $(STAMPS)/global_place.hash: FORCE $(PLACE_INPUTS)
-	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(BUS_REGION_WIDTH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place.hash
 	grep -qx 'write_stage 3_1_global_place' scripts/place.tcl || { echo "scripts/place.tcl writes no 3_1_global_place"; exit 1; }
