@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/dojran_qrd.toml
 THREADS        ?= 8
 PYTHON         ?= python3
 
-.PHONY: ci model cases cases-check bench-signoff coverage mutants stall-gate early flow-ci reset-x lanes signoff clean
+.PHONY: handoff check-views ci model cases cases-check bench-signoff coverage mutants stall-gate early flow-ci reset-x lanes signoff clean
 
 # CI: everything a landing must pass, in order
 ci:
@@ -49,6 +49,14 @@ lanes:
 # Whole rebuild to GDS and every check; outside CI
 signoff:
 	THREADS=$(THREADS) bash scripts/signoff.sh
+
+# Views of the hard macro from the final database into build/handoff, and their checks.
+# FINAL_RESULTS=DIR builds them from another build's final database.
+handoff:
+	$(MAKE) -C flow handoff NUM_THREADS=$(THREADS)
+
+check-views:
+	$(MAKE) -C flow check-views NUM_THREADS=$(THREADS)
 
 clean:
 	rm -rf build/*

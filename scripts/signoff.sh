@@ -23,6 +23,11 @@ step scan_shift bash tests/scan_shift/run.sh
 step scan_shift_self_test bash tests/scan_shift/run.sh --self-test
 step reset_x bash tests/reset_x/run.sh
 
+# HAND-OFF VIEWS
+# Sign-off compares the committed views with these ([[rebuilt]]).
+step handoff make -C flow handoff NUM_THREADS="$threads"
+step check_views make -C flow check-views NUM_THREADS="$threads"
+
 # SIGN-OFF
 step signoff signoff run signoff/dojran_qrd.toml -j "$threads" --record
 grep -E "^SIGNOFF" build/signoff_steps/signoff.log || true
