@@ -78,3 +78,17 @@ reason = "the APB bridge starts a transfer on psel alone and ends it with pready
 top = "stall_gate_tb"
 files = ["tb/qrd_bench.sv", "tests/stall_gate/stall_gate_tb.sv"]
 plusargs = ["+test=stall +seed=1"]
+
+# HAND-OFF VIEWS
+# Built by make handoff from the final database; the committed copies are what the chip team takes.
+[[rebuilt]]
+committed = "views/dojran_qrd.lef"
+built = "build/handoff/dojran_qrd.lef"
+
+[[rebuilt]]
+committed = "views/dojran_qrd_ss.lib"
+built = "build/handoff/dojran_qrd_ss.lib"
+
+[[rebuilt]]
+committed = "views/dojran_qrd_ff.lib"
+built = "build/handoff/dojran_qrd_ff.lib"
