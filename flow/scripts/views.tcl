@@ -34,10 +34,12 @@ if {[info exists ::env(VIEW_LIBERTY)]} {
 
 # CLOCK INSERTION
 # Arrival of the rising edge at every flop and SRAM clock pin, without the SDC's derates, as the
-# timing model has it. Every SRAM is on the core clock. The APB flops behind the clock mux are listed
-# under both clocks, and count under apb_clk alone, the one that reaches them in function mode.
+# timing model has it. Every SRAM is on the core clock; OpenSTA lists the SRAMs among the registers
+# too, and they are counted apart. The APB flops behind the clock mux are listed under both clocks,
+# and count under apb_clk alone, the one that reaches them in function mode.
 unset_timing_derate
 set srams [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"]
+set sram_pins [get_pins -of_objects $srams -filter "name == clk"]
 set apb_pins [all_registers -clock apb_clk -clock_pins]
 set report [open $handoff/insertion_${corner}.txt w]
 proc spread {values} {
@@ -45,11 +47,13 @@ proc spread {values} {
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
 foreach clock {core_clk apb_clk} {
-  set sinks(flops) [all_registers -clock $clock -clock_pins]
-  if {$clock eq "core_clk"} {
-    set sinks(flops) [lmap pin $sinks(flops) {expr {$pin in $apb_pins ? [continue] : $pin}}]
+  set sinks(srams) [expr {$clock eq "core_clk" ? $sram_pins : {}}]
+  set sinks(flops) {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {$pin ni $sram_pins && ($clock ne "core_clk" || $pin ni $apb_pins)} {
+      lappend sinks(flops) $pin
+    }
   }
-  set sinks(srams) [expr {$clock eq "core_clk" ? [get_pins -of_objects $srams -filter "name == clk"] : {}}]
   foreach kind {flops srams} {
     set arrivals {}
     foreach pin $sinks($kind) {

@@ -75,16 +75,14 @@ foreach port $::env(FIGURES_OUTPUTS) {
 }
 
 # CLOCK INSERTION
-# Earliest and latest arrival of each clock's rising edge over every register and SRAM clock pin.
-# The APB flops behind the clock mux are listed under both clocks; in function mode only apb_clk
-# reaches them, so they count there alone.
-set srams [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"]
+# Earliest and latest arrival of each clock's rising edge over every register clock pin, the SRAMs'
+# among them (their Liberty models them as flops). The APB flops behind the clock mux are listed
+# under both clocks; in function mode only apb_clk reaches them, so they count there alone.
 set apb_pins [all_registers -clock apb_clk -clock_pins]
 foreach clock {core_clk apb_clk} {
   set pins [all_registers -clock $clock -clock_pins]
   if {$clock eq "core_clk"} {
-    set pins [concat [lmap pin $pins {expr {$pin in $apb_pins ? [continue] : $pin}}] \
-      [get_pins -of_objects $srams -filter "name == clk"]]
+    set pins [lmap pin $pins {expr {$pin in $apb_pins ? [continue] : $pin}}]
   }
   set early {}
   set late {}
