@@ -19,7 +19,8 @@ green, output packer dark magenta, registers blue. The input and working
 buffers sit on the north edge, the output buffer on the south.
 
 The design is described in `doc/`: the specification, the interface
-(ports, beat formats, registers) and the design review table. The runs
+(ports, beat formats, registers), the design review table and the
+integration notes for the chip that takes the block as a hard macro. The runs
 that decided something are recorded in `runs/`.
 
 ## Targets and results
@@ -250,11 +251,17 @@ lane-count check's listed miss stands in `tests/lanes/misses.txt`
 fails, as `signoff` does with `signoff/pending`. `make stall-gate` runs
 the extra bench on the design and then on a copy whose sequencer reads
 the output buffer as never full, where it must fail.
+`make handoff` builds the views that the chip team takes (GDS, LEF
+abstract, SS and FF timing models, netlist, SPEF and the modes' SDCs)
+from the final database into build/handoff, and `make check-views` checks
+them; the LEF and timing models are committed under views/ and sign-off
+compares them with the built ones. `FINAL_RESULTS=DIR` builds them from
+another build's final database.
 `make signoff` runs outside CI. It rebuilds the block from a clean
 checkout to GDS (`make -C flow all`: synthesis, floorplan, scan swap,
 power grid, placement, chain stitching, clock trees with repair, global
 and detailed routing, the hold ECO, fill, GDS), then the project's own checks of the
-final database and netlist, and last the full `signoff run`:
+final database and netlist, the hand-off views with their checks, and last the full `signoff run`:
 
 | own check | what it holds | seen to fail |
 |---|---|---|
@@ -265,6 +272,8 @@ final database and netlist, and last the full `signoff run`:
 | `make -C flow clocks` | clock-pin slew, latency, port-register spread per clock | with the slew limit set to 1 ps |
 | `tests/scan_shift/run.sh` | a shift simulation through all 16 chains of the final netlist | `--self-test`, one chain link broken |
 | `tests/reset_x/run.sh` | no control output unknown after reset, four-state, in Icarus | on a copy of the RTL whose out_valid keeps its value in reset and whose m_axis_tvalid is not gated (m_axis_tvalid x) |
+| `make -C flow check-lef` | the hand-off LEF against the final database: outline, every pin's layer, edge and box, the M9 supply pins, obstructions | on copies with a pin moved 1 um and a pin on another layer |
+| `make -C flow check-liberty` | each hand-off timing view against OpenSTA timing of the layout at its corner, within 1 % or 2 ps; misses listed in `tests/views/misses.txt` | on copies with a setup arc and a clock-to-output table 10 ps later |
 
 Detailed routing runs at 14 threads (`ROUTE_THREADS`), the other stages
 at `THREADS` (8 unless given; route4 ran at 10); a rebuild repeats a
