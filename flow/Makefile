@@ -290,7 +290,7 @@ export HANDOFF_DIR := $(HANDOFF)
 
 .PHONY: handoff check-views check-lef check-liberty
 handoff: $(HANDOFF)/dojran_qrd.gds $(HANDOFF)/dojran_qrd.v $(HANDOFF)/dojran_qrd.lef \
-	$(HANDOFF)/dojran_qrd_ss.lib $(HANDOFF)/dojran_qrd_ff.lib $(HANDOFF)/insertion_TT.txt \
+	$(HANDOFF)/dojran_qrd.spef $(HANDOFF)/dojran_qrd_ss.lib $(HANDOFF)/dojran_qrd_ff.lib $(HANDOFF)/insertion_TT.txt \
 	$(HANDOFF)/dojran_qrd_func.sdc $(HANDOFF)/dojran_qrd_shift.sdc
 	@ls -l $(HANDOFF) | grep -v '^total'
 
@@ -338,6 +338,7 @@ $(HANDOFF)/dojran_qrd.lef: $(HANDOFF_STAMPS)/abstract.hash
 		|| { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
 	{ echo "$$LEF_HEADER"; cat $(HANDOFF)/abstract.lef; } > $@.new
 	mv $@.new $@
+	rm $(HANDOFF)/abstract.lef
 
 # PARASITICS
 # One extraction serves every corner, as ASAP7 has one set of rules; each corner gets its own name.
@@ -355,7 +356,7 @@ $(HANDOFF)/dojran_qrd.spef: $(HANDOFF_STAMPS)/extract.hash
 # - the clock ports lose their driving cell, which write_timing_model would count into every arc;
 # - the outputs lose their load. The model sets port loads aside only after the SPEF has been reduced
 #   with them, so on route4 the SDC's 5 fF stayed in every clock-to-output arc and the top's own load
-#   came on top (6 to 8 ps more at SS than the timed path).
+#   came on top (2 to 8 ps more at SS than the timed path).
 $(HANDOFF)/views.sdc: constraints/func.sdc
 	@mkdir -p $(HANDOFF)
 	sed -e 's/^set_driving_cell \(.*\) \[all_inputs\]$$/set_driving_cell \1 [all_inputs -no_clocks]/' \
@@ -376,6 +377,7 @@ $(HANDOFF)/dojran_qrd_$(1).lib: $(HANDOFF_STAMPS)/views.hash $(HANDOFF)/dojran_q
 		$$(OPENROAD) scripts/views.tcl > $(HANDOFF)/logs/views_$(2).log 2>&1 || { tail -20 $(HANDOFF)/logs/views_$(2).log; exit 1; }
 	{ echo "$$$$LIBERTY_HEADER"; cat $(HANDOFF)/model_$(1).lib; } > $$@.new
 	mv $$@.new $$@
+	rm $(HANDOFF)/model_$(1).lib
 	cat $(HANDOFF)/insertion_$(2).txt
 
 $(HANDOFF)/insertion_$(2).txt: $(HANDOFF)/dojran_qrd_$(1).lib
