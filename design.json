@@ -66,9 +66,9 @@
       "+test=reset_apb +seed=2",
       "+test=steady",
       "+test=directed",
-      "+test=subint",
-      "+test=subint_gaps +seed=7",
+      "+test=subint +seed=7",
       "+test=protocol",
+      "+verilator+rand+reset+2 +verilator+seed+9 +test=protocol +seed=9",
       "+test=apb +seed=4",
       "+test=bus +seed=11",
       "+test=lone"

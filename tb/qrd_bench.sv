@@ -230,15 +230,15 @@ module qrd_bench (
   logic [511:0] bus_older_data;
   bit           bus_check;
 
-  // A valid word leaves exactly one edge after it arrived; with fft_out_valid
-  // low the data is not defined (interface, Pass-through bus).
+  // A valid word leaves exactly one edge after it arrived. With fft_out_valid low the data is
+  // not defined (interface, Pass-through bus), so it is neither compared nor expected to hold.
   always @(posedge clk) begin
     if (bus_check) begin
-      if (bus_expect_valid && fft_out_data !== bus_expect_data)
-        fail($sformatf("fft_out_data differs from fft_in_data of the previous edge (%s)",
-                       fft_out_data === bus_older_data ? "output held" : "output neither"));
       if (fft_out_valid !== bus_expect_valid)
         fail($sformatf("fft_out_valid is %b, expected %b", fft_out_valid, bus_expect_valid));
+      else if (fft_out_valid === 1'b1 && fft_out_data !== bus_expect_data)
+        fail($sformatf("fft_out_data differs from fft_in_data of the previous edge (%s)",
+                       fft_out_data === bus_older_data ? "output held" : "output neither"));
     end
     bus_check        <= bus_armed;
     bus_expect_data  <= fft_in_data;
@@ -256,6 +256,8 @@ module qrd_bench (
   longint       last_progress;
   int           sink_mode;
   int           sink_low_pct;
+  longint       sink_random_cycles;       // edges with the random sink, and those with ready low
+  longint       sink_random_low;
   int           sink_epoch;
   int           sink_epoch_seen;
   int           out_next;                 // index of the next expected beat
@@ -418,6 +420,11 @@ module qrd_bench (
     if (stall_watch && sink_mode != SINK_HOLD && rst_n && cycle - last_progress > 5000)
       fail($sformatf("no stream transfer for 5000 cycles (%0d of %0d beats in, %0d of %0d sets out)",
                      in_taken, in_count, sets_done, set_count));
+
+    if (sink_mode == SINK_RANDOM) begin
+      sink_random_cycles++;
+      if (!m_axis_tready) sink_random_low++;
+    end
 
     case (sink_mode)
       SINK_READY:  m_axis_tready <= 1'b1;
@@ -610,6 +617,9 @@ module qrd_bench (
   endtask
 
   // THROUGHPUT FIGURES
+  localparam real CORE_MHZ    = 1125.0;
+  localparam real GOAL_MPAIRS = 51.0;
+
   task automatic workload_figure();
     int          first;
     int          second;
@@ -644,12 +654,20 @@ module qrd_bench (
              cycles - work);
     if (cycles > work + 96.0) fail($sformatf("throughput window %0.0f cycles, lane work %0.1f plus 96 allowed",
                                              cycles, work));
+    if (real'(second - first) * CORE_MHZ / cycles < GOAL_MPAIRS)
+      fail($sformatf("%0.2f M pairs/s at %0.0f MHz, below the throughput goal of %0.1f M",
+                     real'(second - first) * CORE_MHZ / cycles, CORE_MHZ, GOAL_MPAIRS));
   endtask
 
   task automatic ready_figure();
     real rate;
+    real low_pct;
     rate = real'(set_count - 1) /
            (real'(set_first_cycle[set_count - 1] - set_first_cycle[0]) * period_ns) * 1000.0;
+    low_pct = 100.0 * real'(sink_random_low) / real'(sink_random_cycles);
+    $display("m_axis_tready low on %0d of %0d cycles (%0.1f %%), every result beat compared",
+             sink_random_low, sink_random_cycles, low_pct);
+    if (low_pct < 20.0 || low_pct > 30.0) fail($sformatf("m_axis_tready low on %0.1f %% of cycles, not about a quarter", low_pct));
     $display("FIGURE ready_mfact_per_s %0.2f", rate);
   endtask
 
@@ -1050,6 +1068,23 @@ module qrd_bench (
              checked[1], expected[1]);
   endtask
 
+  // Decisions depend on the pair sequence alone: the case flooded, then with gaps after a core
+  // reset while idle, which must also bring back the INIT thresholds for the same results
+  task automatic test_subint();
+    run_case(case_name, SRC_FLOOD, 0, SINK_READY, 0);
+    to_mid_cycle();
+    core_reset_assert();
+    quiet_until_beat = IN_MAX;
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.3);
+    core_reset_release();
+    repeat (20) @(posedge clk);
+    reg_expect(A_THETA, 0, "THETA after a core reset");
+    $display("core reset with the engine idle, the case again with gaps");
+    quiet_until_beat = 0;
+    run_case(case_name, SRC_GAPS, 40, SINK_READY, 0);
+  endtask
+
   task automatic test_bus();
     cycle_limit = cycle + 40000;
     repeat (600) @(posedge clk);
@@ -1118,6 +1153,8 @@ module qrd_bench (
     steady_max_delay  = '{0, 0};
     steady_worst_pair = '{0, 0};
     lone_after       = 0;
+    sink_random_cycles = 0;
+    sink_random_low    = 0;
 
     // inputs defined from time zero; resets high so their fall is an edge
     clk           = 1'b0;
@@ -1146,7 +1183,6 @@ module qrd_bench (
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
     case (test)
       "reset_apb":   case_name = "ready";
-      "subint_gaps": case_name = "subint";
       "apb":         case_name = "directed";
       default:       case_name = test;
     endcase
@@ -1203,8 +1239,7 @@ module qrd_bench (
       "reset_apb":   test_reset_apb();
       "steady":      test_steady();
       "directed":    run_case(case_name, SRC_FLOOD, 0, SINK_READY, 0);
-      "subint":      run_case(case_name, SRC_FLOOD, 0, SINK_READY, 0);
-      "subint_gaps": run_case(case_name, SRC_GAPS, 40, SINK_READY, 0);
+      "subint":      test_subint();
       "protocol":    run_case(case_name, SRC_FLOOD, 0, SINK_READY, 0);
       "apb":         test_apb();
       "bus":         test_bus();
