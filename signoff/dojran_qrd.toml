@@ -77,4 +77,4 @@ reason = "the APB bridge starts a transfer on psel alone and ends it with pready
 [[extra_bench]]
 top = "stall_gate_tb"
 files = ["tb/qrd_bench.sv", "tests/stall_gate/stall_gate_tb.sv"]
-plusargs = ["+test=stall +seed=1"]
+plusargs = ["+test=bus +seed=11"]

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 out=${STALL_GATE_OUT:-build/stall_gate}
 rtl=${RTL_FILES:-$(ls rtl/*.sv)}
 models="rtl/model/fakeram7_64x256.sv tb/cells/ICGx1_ASAP7_75t_L.v"
-runs=("+test=stall +seed=1")
+runs=("+test=bus +seed=11")
 
 case "${1:-}" in
   "")          self_test=0 ;;
@@ -60,36 +60,44 @@ if [ "$self_test" = 0 ]; then
 fi
 
 # SELF-TEST
-# The sequencer's own stall copy reads the output buffer as never full. Data, order and counters at
-# the ports stay as on the design, so the monitor must be what fails.
-mutant=$out/slot_copy
-rm -rf "$mutant"
-mkdir -p "$mutant/rtl"
-cp $rtl "$mutant/rtl/"
-sed -i "s/slot_copy <= flag_slot_free;/slot_copy <= 1'b1;/" "$mutant/rtl/qrd_sequencer.sv"
-changed=0
-for file in $rtl; do
-  changed=$((changed + $(diff "$file" "$mutant/rtl/$(basename "$file")" | grep -c "^>")))
-done
-if [ "$changed" != 1 ]; then
-  echo "the slot_copy patch changed $changed lines, 1 expected"
-  echo "STALL GATE SELF-TEST FAIL"
-  exit 1
-fi
+# Each patch leaves data, order and counters at the ports as on the design, so the monitor must be
+# what fails, with the given message, in every run.
+patch_fails() {
+  local name=$1 file=$2 from=$3 to=$4 message=$5
+  local copy=$out/$name
+  local changed=0 missed=0 run run_name
+  rm -rf "$copy"
+  mkdir -p "$copy/rtl"
+  cp $rtl "$copy/rtl/"
+  sed -i "s/$from/$to/" "$copy/rtl/$file"
+  for source in $rtl; do
+    changed=$((changed + $(diff "$source" "$copy/rtl/$(basename "$source")" | grep -c "^>")))
+  done
+  if [ "$changed" != 1 ]; then
+    echo "the $name patch changed $changed lines, 1 expected"
+    return 1
+  fi
+  echo "$name:"
+  build "$copy/obj" $(for source in $rtl; do echo "$copy/rtl/$(basename "$source")"; done) || return 1
+  run_all "$copy/obj"
+  for run in "${runs[@]}"; do
+    run_name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+    grep -q "^BENCH FAIL .*$message" "$copy/obj/$run_name.log" || missed=1
+  done
+  if [ "$missed" = 1 ]; then
+    echo "the monitor did not report the $name patch in every run"
+    return 1
+  fi
+}
 
-echo "slot_copy stuck at 1:"
-if ! build "$mutant/obj" $(for file in $rtl; do echo "$mutant/rtl/$(basename "$file")"; done); then
-  echo "STALL GATE SELF-TEST FAIL (build)"
-  exit 1
-fi
-run_all "$mutant/obj"
-missed=0
-for run in "${runs[@]}"; do
-  name=$(echo "$run" | tr -d '+' | tr ' ' ',')
-  grep -q "^BENCH FAIL .* clocked while the engine was idle" "$mutant/obj/$name.log" || missed=1
-done
-if [ "$missed" = 1 ]; then
-  echo "STALL GATE SELF-TEST FAIL: the monitor did not see the mutant in every run"
-  exit 1
-fi
+# The sequencer's own stall copy reads the output buffer as never full
+patch_fails slot_copy qrd_sequencer.sv \
+  "slot_copy <= flag_slot_free;" "slot_copy <= 1'b1;" \
+  "clocked while the engine was idle" || { echo "STALL GATE SELF-TEST FAIL"; exit 1; }
+
+# The coefficient unit's stage gates no longer open for the reset
+patch_fails stage_gate qrd_givens_coef.sv \
+  "valid\[k == 0 ? 0 : k - 1\]) | !rst_n)" "valid[k == 0 ? 0 : k - 1]))" \
+  "did not clock during core reset" || { echo "STALL GATE SELF-TEST FAIL"; exit 1; }
+
 echo "STALL GATE SELF-TEST PASS"

@@ -122,7 +122,8 @@ module stall_gate_tb;
   localparam logic [11:0] A_LANES  = 12'h00C;
   localparam int          SLOTS    = 64;
   localparam int          RESUME   = 200;   // cycles from m_axis_tready rising to every unit clocking
-  localparam int          WINDOWS  = 3;     // output stalls of the stall test
+  localparam int          WINDOWS  = 3;     // output stalls of the bus test
+  localparam int          RESETS   = 4;     // core resets of the bus test, power-on included
 
   // MONITOR STATE
   longint cycle = 0;
@@ -137,6 +138,11 @@ module stall_gate_tb;
   bit     stopped = 1'b0;
   longint seen [GATES_MAX];
   bit     resumed [UNITS_MAX];
+  bit     in_reset = 1'b0;
+  int     resets = 0;
+  longint reset_seen [GATES_MAX];
+  logic   reset_sync1;                    // copy of the two-flop core reset synchronizer
+  logic   reset_sync2;
 
   task automatic fail(input string reason);
     if (!stopped) begin
@@ -162,6 +168,26 @@ module stall_gate_tb;
     return found;
   endfunction
 
+  // CORE RESET
+  // The synchronized reset holds every engine gate open, so each one must clock between rst_n
+  // falling and the synchronizer's release, however short the pulse.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_sync1 <= 1'b0;
+      reset_sync2 <= 1'b0;
+    end else begin
+      reset_sync1 <= 1'b1;
+      reset_sync2 <= reset_sync1;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    if (!in_reset) begin
+      in_reset = 1'b1;
+      for (int g = 0; g < gates; g++) reset_seen[g] = gate_edges[g];
+    end
+  end
+
   // APB SNOOP
   // STATUS is sampled in the core domain during the access phase, so only a read with the output
   // held since its setup phase shows an engine that is still idle when the read completes.
@@ -180,6 +206,24 @@ module stall_gate_tb;
   always @(negedge clk) begin
     cycle++;
     if (m_axis_tready) ready_in_read = 1'b1;
+
+    if (in_reset && reset_sync2) begin
+      in_reset = 1'b0;
+      resets++;
+      for (int g = 0; g < gates; g++) begin
+        if (gate_unit[g] >= 0 && gate_edges[g] == reset_seen[g])
+          fail($sformatf("%s did not clock during core reset %0d", gate_path[g], resets));
+      end
+      if (!stopped)
+        $display("stall gate: all %0d engine clock gates clocked during core reset %0d", engine_gates(), resets);
+    end
+
+    // a core reset ends any stall window
+    if (!reset_sync2) begin
+      idle          = 1'b0;
+      resuming      = 1'b0;
+      idle_reported = 1'b0;
+    end
 
     if (idle) begin
       for (int g = 0; g < gates; g++) begin
@@ -226,12 +270,14 @@ module stall_gate_tb;
   end
 
   // END OF RUN
-  // A monitor that saw no stall, or no gates, has judged nothing.
+  // A monitor that saw no stall, no reset or no gates has judged nothing.
   final begin
     if (!stopped) begin
       if (count_units(SEQUENCER) != 1 || count_units(COEFFICIENT) != 1 || count_units(LANE) != lanes_read)
         $display("BENCH FAIL stall gate monitor found %0d sequencer, %0d coefficient unit and %0d lane gate groups, LANES reads %0d",
                  count_units(SEQUENCER), count_units(COEFFICIENT), count_units(LANE), lanes_read);
+      if (resets < RESETS)
+        $display("BENCH FAIL stall gate monitor judged %0d core resets, %0d expected", resets, RESETS);
       if (windows < WINDOWS)
         $display("BENCH FAIL stall gate monitor judged %0d idle windows, %0d expected", windows, WINDOWS);
       if (idle || resuming)
