@@ -53,8 +53,7 @@ place4 and the clock trees and routing from runs route1 and route2
        a tie is an update; sigma = 0 gives theta = mu.
      - model checks (q < 0, q > 1, sigma = 0); bench runs directed and
        subint
-     - closed: model checks and bench runs directed, subint and subint_gaps
-       pass
+     - closed: model checks and bench runs directed and subint pass
    * - R4
      - A static channel banks budget while waiting for input; the overflow
        guard then forces 612 exacts, and the backlog exceeds the input
@@ -175,9 +174,10 @@ place4 and the clock trees and routing from runs route1 and route2
      - medium
      - The first pair to use a new threshold is fixed by index
        (256(m + 1) + 32); a late threshold makes that decision wait.
-     - bench runs subint and subint_gaps, same expected output
-     - closed: bench runs subint and subint_gaps pass with the same
-       expected output
+     - bench run subint: the case flooded, then offered with gaps after a
+       core reset, against the same expected output
+     - closed: both passes of bench run subint match the same expected
+       output
    * - R14
      - A fixed loop read an SRAM in the cycle it was written; re-reading
        operands needed 18 reads per exact per SRAM against 16 slots.
@@ -203,10 +203,9 @@ place4 and the clock trees and routing from runs route1 and route2
      - high
      - The cap is computed from the pair index alone: pairs left times the
        window per pair plus a fixed allowance, times LANES.
-     - model check of this case; bench runs subint and subint_gaps
-       (decisions identical at any input timing)
-     - closed: model check check_cap and bench runs subint and subint_gaps
-       pass
+     - model check of this case; bench run subint, flooded and then with
+       gaps (decisions identical at any input timing)
+     - closed: model check check_cap and bench run subint pass
    * - S2
      - Discarding beats up to the next s_axis_tlast after a core reset lost
        the first pair after every power-up, with its symbol-start flag.

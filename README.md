@@ -67,8 +67,8 @@ b7cdc97, route1 by 85ac1bd.
 | slew, capacitance and port buffers | **missed**: route4 slew on 2 pins of the APB clock mux's select net (an INVx1 151 um from the mux's AO21), up to 0.542 ns at SS against 0.32 ns (0.445 ns at TT, 0.399 ns at FF), in both modes; route3's 6 output-packer pins are mended by the slew ECO; no capacitance over; every switching port buffered. Route3 6 pins up to 0.365 ns at SS, route2e 84 pins up to 0.426 ns | whole signoff run on route4 (a896f2c layout, 80200d3 checks); whole signoff runs on route3 (fff2f31), route2e (b7cdc97) |
 | routing clean, DRC, LVS | **pass** on route4, route3, route2e and route2: the kit's deck on 112 of the die's 560 windows, rules that stock blocks also break left aside; router 0 violations; LVS and routing pass. Route1 failed DRC on V8 spacing (16,064) and M7 width (99) | whole signoff run on route4 (a896f2c layout, 80200d3 checks); whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97); route1, 85ac1bd |
 | LANES = 3, 4, 5 run 128/L and 64/L lane cycles per exact and update | LANES 3 and 4 pass; **LANES 5 exact missed**: 28.363 against 25.6 | lanes check, 04aa52d |
-| mutants: 26 of 30 over all modules, 14 of 20 in control | met with the extra bench stall_gate_tb: 27 of 30 and 17 of 20. The design's own bench alone catches 25 of 30, which a release run, where extra benches do not count, would read as a miss | mutants check (pass), b6cc4f2; 25 of 30 on 04aa52d and b128fee |
-| coverage of lines and branches at least 90 % | 100 % and 98.98 % (583 of 589) with the extra bench; 100 % and 99.0 % before it | coverage, b6cc4f2; 04aa52d |
+| mutants: 26 of 30 over all modules, 14 of 20 in control | met with the extra bench stall_gate_tb: 27 of 30 and 19 of 20. The design's own bench alone catches 25 of 30 (a **miss** at a release, where extra benches do not count) and 16 of 20; the survivors cannot be seen at the ports | mutants check (pass) on this branch's bench; 27 of 30 and 17 of 20 on b6cc4f2 |
+| coverage of lines and branches at least 90 % | 100 % and 99.15 % (584 of 589) with the extra bench, 100 % and 99.2 % by the design's own bench, measured without the run from random register values; the coverage check errors while that run fails | coverage on this branch's bench; 100 % and 98.98 % on b6cc4f2 |
 | no control output unknown after reset (Icarus, four-state) | passes | reset_x, 04aa52d |
 | final netlist equal to the synthesized one, and to the RTL | equivalence passes with scan_en and scan_mode at 0 (route1); **rtl failed** in route1 on 251 registers, which were false differences: synthesis had renamed the flops of unpacked arrays, and route2 synthesizes them as flat registers ; sign-off on route2 proves all registers' next states equal to the RTL (7 of 51,137 compare points rest on 20,000 random cycles); route4's whole run passes both | signoff logic on route1, 85ac1bd; signoff rtl on route2, b7cdc97; whole signoff run on route4 (a896f2c layout, 80200d3 checks) |
 
@@ -95,8 +95,9 @@ What stands now:
 - Specification, interface and design review in `doc/`, the reference
   model with its checks, and the generated test cases.
 - The whole RTL at full size, LANES = 3, and the self-checking testbench
-  with 12 runs, which all pass. Coverage passes (lines 100 %, branches
-  99.0 %), and coverage and the mutants run in CI.
+  with 12 runs. Eleven pass, and the run from random register values is
+  a listed miss (below). Coverage reaches lines 100 % and branches
+  99.2 % without that run, and coverage and the mutants run in CI.
 - The flow to GDS (runs route1, route2, route2e and route3): synthesis with hierarchy kept
   and unpacked arrays as flat registers, scan flop swap, a floorplan
   derived from the data flow, the power grid with M5 to M9 straps and a
@@ -200,25 +201,35 @@ Open, each with its figure above or in `runs/`:
   (TNS -0.33 ns) on the global-route estimate after repair (route2: -112.0
   ps, -0.74 ns). Route4: 3,430 and 344, setup -28.1 ps (TNS -0.23 ns).
 - Mutants. The extra bench stall_gate_tb binds a probe to every clock
-  gate cell and fails when a gate of the sequencer, the coefficient unit
+  gate cell. It fails when a gate of the sequencer, the coefficient unit
   or a lane clocks while a STATUS read has shown the engine idle with no
-  free output slot and m_axis_tready has stayed low. It catches the
-  sequencer's slot_copy stuck at 1 and the test enable of g_entry[15]'s
-  gate, which the ports do not show. Three survivors of the main draw
-  are left: sigma_hat_q[14] cleared in reset (the first symbol start
-  after a core reset always loads SIGMA_INIT before sigma_hat is read),
-  drain_rows[64] stuck at 1 (bit 0 cannot carry into the kept bits of
-  (x + 2) >> 2) and ready_pointer[0] stuck at 0 (it breaks only a tie
-  with the last granted context, which does not form at LANES = 3). In
-  control, the reset terms of two coefficient-unit stage gates and of
-  the bus stage's data gate survive. The monitor's window opens only
-  after a STATUS read, so the cycles from the ready falling to the gates
-  closing are not timed, and a release run counts the design's own
-  bench alone (25 of 30).
-- The RTL bench, built as `signoff` builds it but started from random
-  register values (Verilator's +verilator+rand+reset+1), stops at time 0
+  free output slot and m_axis_tready has stayed low, and when one of
+  those gates does not clock between rst_n falling and the release of
+  the reset synchronizer. It runs the bus test, with four core resets
+  and three output stalls. It catches the sequencer's slot_copy stuck at
+  1, the test enable of g_entry[15]'s gate and the reset terms of the
+  coefficient unit's stage gates and of a multiplier's second gate, none
+  of which the ports show. The probe cannot move into the design's own
+  bench, because `signoff`'s design check refuses a bind there as
+  reaching inside the design, so a release run counts 25 of 30 and 16 of
+  20 and misses the first bar. The three survivors of the main draw are
+  not visible at the ports: sigma_hat_q[14] cleared in reset (the first
+  symbol start after a core reset always loads SIGMA_INIT before
+  sigma_hat is read), drain_rows[64] stuck at 1 (bit 0 cannot carry
+  into the kept bits of (x + 2) >> 2) and ready_pointer[0] stuck at 0.
+  The last changes the pick only in a tie with the last granted context,
+  and a copy of the sequencer that reported every cycle in which the two
+  pointers pick differently reported none in any of the 12 runs. In
+  control, the reset term of the bus stage's data gate survives, since
+  fft_out_data is not defined while fft_out_valid is low. The monitor's
+  window opens only after a STATUS read, so the cycles from the ready
+  falling to the gates closing are not timed.
+- The bench run started from random register values
+  (+verilator+rand+reset+2 with seed 9, protocol case) stops at time 0
   on the SRAM wrapper's read-and-write assertion, which is not held off
-  during reset. `signoff`'s bench runs start from zero and do not see it.
+  during reset. It is listed in `signoff/pending`, and while it fails the
+  coverage check cannot run. The mutants check reads the RTL without
+  assertions, and there the run passes.
 - LANES = 5 misses its exact rate in the lane-count check (28.363 lane
   cycles per exact against 25.6); it is listed in `tests/lanes/misses.txt`.
 - The bus stage's flops are placed at the east edge, next to fft_out, so
@@ -244,12 +255,14 @@ simulation, the lane-count check, the flow through placement with the
 floorplan check and the SLVT and gated-flop shares, and `signoff run
 --early` on the placed database. On commit 6883e11 CI took 57 minutes,
 most of it synthesis and timing-driven placement; the stall-gate step,
-added since, took 7 minutes on its own (two Verilator builds). The
+added since, took 7 minutes on its own (two Verilator builds, now
+three). The
 lane-count check's listed miss stands in `tests/lanes/misses.txt`
 (LANES = 5), and the check fails if it starts to pass or an unlisted one
 fails, as `signoff` does with `signoff/pending`. `make stall-gate` runs
-the extra bench on the design and then on a copy whose sequencer reads
-the output buffer as never full, where it must fail.
+the extra bench on the design and then on two copies where it must
+fail: one whose sequencer reads the output buffer as never full, and one
+whose coefficient unit's stage gates no longer open for the reset.
 `make signoff` runs outside CI. It rebuilds the block from a clean
 checkout to GDS (`make -C flow all`: synthesis, floorplan, scan swap,
 power grid, placement, chain stitching, clock trees with repair, global
