@@ -77,7 +77,7 @@ reason = "the APB bridge starts a transfer on psel alone and ends it with pready
 [[extra_bench]]
 top = "stall_gate_tb"
 files = ["tb/qrd_bench.sv", "tests/stall_gate/stall_gate_tb.sv"]
-plusargs = ["+test=stall +seed=1"]
+plusargs = ["+test=bus +seed=11"]
 
 # HAND-OFF VIEWS
 # Built by make handoff from the final database; the committed copies are what the chip team takes.
