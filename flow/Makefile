@@ -97,7 +97,9 @@ image-final: $(RESULTS)/6_final.odb $(RESULTS)/5_1_grt.odb
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(LOGS)/layout_image_final.log 2>&1
 	IMAGE_HEATMAP=1 IMAGE_DB=$(RESULTS)/5_1_grt.odb IMAGE_PNG=$(REPORTS)/congestion.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(LOGS)/layout_image_congestion.log 2>&1
-	test -s $(REPORTS)/final.png && test -s $(REPORTS)/congestion.png
+	IMAGE_WIDTH=480 IMAGE_DB=$(RESULTS)/6_final.odb IMAGE_PNG=$(REPORTS)/overview.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(LOGS)/layout_image_overview.log 2>&1
+	test -s $(REPORTS)/final.png && test -s $(REPORTS)/congestion.png && test -s $(REPORTS)/overview.png
 
 # CI stops after global placement and judges that database; repair and legalization run in the full flow.
 ci-flow: $(RESULTS)/3_1_global_place.odb $(RESULTS)/2_1_floorplan.odb

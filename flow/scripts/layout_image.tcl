@@ -32,7 +32,7 @@ proc draw_layout {} {
     select -type Inst -name $pattern -highlight $group
     incr group
   }
-  save_image -width 1000 $::env(IMAGE_PNG)
+  save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1000}] $::env(IMAGE_PNG)
 }
 
 # The picture is drawn offscreen, so no display is needed.
