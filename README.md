@@ -228,8 +228,9 @@ Open, each with its figure above or in `runs/`:
   fft_in crosses the whole width. The plan puts these flops mid-width.
 - The carry-save reducer is written out three times (qrd_cmul,
   qrd_givens_coef, qrd_isqrt) with different widths and row counts.
-- CI takes about an hour against an aim of 20 minutes, most of it in
-  synthesis and timing-driven placement.
+- CI takes 84 minutes at 4 threads against an aim of 20 minutes, 39 of
+  them in global placement's routability rounds and 28 in the Verilator
+  builds and runs of the mutants, stall-gate and lane-count steps.
 
 The block is one flat level with no hardened partition, so timing across
 a hierarchy of levels does not apply: `signoff` times the whole layout
@@ -248,9 +249,25 @@ with the floorplan check and the SLVT and gated-flop shares, and `signoff
 run --early` on the global placement database. CI's placement is the
 place stage's own script cut after global placement, so electrical and
 timing repair, legalization and the placement reports run only in the
-full flow. On commit 6883e11 CI took 57 minutes,
-most of it synthesis and timing-driven placement; the stall-gate step,
-added since, took 7 minutes on its own (two Verilator builds). The
+full flow. CI prints each step's time. From a clean clone of commit
+55c5819 with an empty HOME, at THREADS=4 on a machine shared with other
+runs, CI passed in 84 minutes:
+
+| step | time |
+|---|---|
+| model, cases, bench, coverage, reset_x | 3 min |
+| mutants | 9.7 min |
+| stall_gate (two Verilator builds) | 5.5 min |
+| lanes (three Verilator builds) | 12.4 min |
+| flow: synthesis, floorplan, scan swap, power grid | 10.6 min |
+| flow: global placement | 39.0 min |
+| early | 3.3 min |
+
+Global placement is nearly all of the place stage (2,509 of 2,635 s in
+route4), so stopping there saves about two minutes. Its
+routability-driven pass takes most of it: route4's ran 20 congestion
+rounds (1,604 of 1,978 iterations) and ended without reaching its
+target. The size self-test, added to CI after this run, takes 2 s. The
 lane-count check's listed miss stands in `tests/lanes/misses.txt`
 (LANES = 5), and the check fails if it starts to pass or an unlisted one
 fails, as `signoff` does with `signoff/pending`. `make stall-gate` runs
