@@ -244,7 +244,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's checks, the case-file check, `signoff run --only
 lock,design,bench`, coverage, the mutants, the stall-gate check, the four-state reset
-simulation, the lane-count check, the flow through global placement
+simulation, the lane-count check, the size check's self-test, the flow through global placement
 with the floorplan check and the SLVT and gated-flop shares, and `signoff
 run --early` on the global placement database. CI's placement is the
 place stage's own script cut after global placement, so electrical and
