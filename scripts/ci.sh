@@ -15,6 +15,24 @@ tools() {
   return $status
 }
 
+# FLOW BESIDE THE SIMULATIONS
+# The flow steps share no files with the simulation steps, so they run in the background from the
+# start and are counted as one step when they end; their own logs and times stand in build/ci/flow.
+(
+  STEP_LOGS=build/ci/flow
+  source scripts/steps.sh
+  step flow make flow-ci
+  step early make early
+  summary
+) > build/ci/flow.log 2>&1 &
+flow_pid=$!
+flow_steps() {
+  wait "$flow_pid"
+  local status=$?
+  cat build/ci/flow.log
+  return $status
+}
+
 step tools tools
 step model make model
 step cases make cases-check
@@ -25,7 +43,6 @@ step stall_gate make stall-gate
 step reset_x make reset-x
 step lanes make lanes
 step size_self_test make size-self-test
-step flow make flow-ci
-step early make early
+step flow_and_early flow_steps
 
 summary
