@@ -152,13 +152,14 @@ proc by_clock {flops first last} {
 # chain are port registers and must be clocked within the specification's port skew of the core
 # mean. Flops on the core clock itself, behind no gate, are the ones the tree stage balances to
 # that mean; each chain starts at the nearest such flop to its scan_in and ends at the nearest to
-# its scan_out. The APB flops and every gated flop stay inside the chains.
+# its scan_out. The APB flops and every gated flop stay inside the chains, and so do the bus
+# stage's flops, whose outputs drive the bus's output ports.
 set core_clock_net [[port clk] getNet]
 set free {}
 set gated {}
 foreach flop $flops {
   set net [[[lindex $flop 0] findITerm CLK] getNet]
-  if {$net eq $core_clock_net} {
+  if {$net eq $core_clock_net && ![string match u_bus_stage/* [[lindex $flop 0] getName]]} {
     lappend free $flop
   } else {
     lappend gated $flop
