@@ -79,6 +79,10 @@ report_slack $report global_route
 # session. On run route1, 3 ps of hold margin here left the output buffer SRAMs' write data 6.9 ps
 # short at FF after extraction, so the margin is 10 ps.
 set cells_before [llength [$block getInsts]]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before $inst [$inst getMaster]
+}
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 set hold_cells [lmap inst [$block getInsts] {expr {[hold_buffer $inst] ? $inst : [continue]}}]
@@ -92,8 +96,22 @@ foreach inst $hold_cells {
 puts $report "hold_buffers_kept_through_setup_repair [llength $hold_cells]"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -max_utilization 80 -verbose
 # Repair may drop a long-wire buffer over an SRAM, further than the default 500 sites and 100 rows
-# from a free site (run route3 stopped here on u_in_buffer/u_ib2/wire21448).
+# from a free site (run route3 stopped here on u_in_buffer/u_ib2/wire21448). Cells that repair
+# neither added nor resized are locked while the rest are legalized: on run route4 this legalization
+# moved them too and took function-mode hold at FF from +10.0 ps to -8.1 ps on the same estimate.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $masters_before $inst] && [dict get $masters_before $inst] eq [$inst getMaster]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement -max_displacement {2000 400}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts $report "cells_locked_in_legalization [llength $locked]"
 # The incremental route may end with overflow where the repairs crowd a region: the stage run on
 # commit 050b107 stopped there (GRT-0116) after hold repair had added 934 buffers. The whole design
 # is then routed again from scratch with the congestion iterations of the first route, which began
