@@ -119,6 +119,36 @@ foreach inst $changed_cells {
     }
   }
 }
+# A new cell can take the access points of its neighbours' pins. On route4's shift round the router
+# stopped in its third pass with DRT-1231 on such a pin (g_lane[2].u_lane/u_cmul_b/_08259_/A), so
+# the nets of every cell within a micron of a new or changed cell, in its row and the rows above and
+# below, are routed again too.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [dbu 1.0]
+set neighbours 0
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+    if {![dict exists $rows $y]} continue
+    foreach entry [dict get $rows $y] {
+      lassign $entry low high other
+      if {$high < [$box xMin] - $reach || $low > [$box xMax] + $reach || $other eq $inst} continue
+      incr neighbours
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched $net 1
+        }
+      }
+    }
+  }
+}
+puts $report "eco_neighbour_cells $neighbours"
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
