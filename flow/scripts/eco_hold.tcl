@@ -168,10 +168,17 @@ puts $report "eco_cells_changed [expr {[llength $changed_cells] - $new_cells}]"
 puts $report "eco_nets_rerouted $rerouted"
 
 # ROUTING OF THE TOUCHED NETS
+# The detailed router sweeps the whole die even for a few nets: route4's shift round took 50 minutes
+# a pass and 45 GB for 255 buffers. A round that changed nothing therefore writes the database
+# without routing.
 global_route -end_incremental -congestion_report_file $reports/eco_${mode}_congestion.rpt
-detailed_route -output_drc $reports/eco_${mode}_drc.rpt -save_guide_updates -verbose 1
-set violations [llength [lsearch -all -inline [split [read [set drc [open $reports/eco_${mode}_drc.rpt]]] "\n"] "violation type:*"]]
-close $drc
-puts $report "eco_route_violations $violations"
+if {$rerouted == 0} {
+  puts $report "eco_route_skipped 1"
+} else {
+  detailed_route -output_drc $reports/eco_${mode}_drc.rpt -save_guide_updates -verbose 1
+  set violations [llength [lsearch -all -inline [split [read [set drc [open $reports/eco_${mode}_drc.rpt]]] "\n"] "violation type:*"]]
+  close $drc
+  puts $report "eco_route_violations $violations"
+}
 close $report
 write_stage $out_stage
