@@ -68,8 +68,8 @@ b7cdc97, route1 by 85ac1bd.
 | slew, capacitance and port buffers | **missed**: route4 slew on 2 pins of the APB clock mux's select net (an INVx1 151 um from the mux's AO21), up to 0.542 ns at SS against 0.32 ns (0.445 ns at TT, 0.399 ns at FF), in both modes; route3's 6 output-packer pins are mended by the slew ECO; no capacitance over; every switching port buffered. Route3 6 pins up to 0.365 ns at SS, route2e 84 pins up to 0.426 ns | whole signoff run on route4 (a896f2c layout, 80200d3 checks); whole signoff runs on route3 (fff2f31), route2e (b7cdc97) |
 | routing clean, DRC, LVS | **pass** on route4, route3, route2e and route2: the kit's deck on 112 of the die's 560 windows, rules that stock blocks also break left aside; router 0 violations; LVS and routing pass. Route1 failed DRC on V8 spacing (16,064) and M7 width (99) | whole signoff run on route4 (a896f2c layout, 80200d3 checks); whole signoff runs on route3 (fff2f31), route2e and route2 (b7cdc97); route1, 85ac1bd |
 | LANES = 3, 4, 5 run 128/L and 64/L lane cycles per exact and update | LANES 3 and 4 pass; **LANES 5 exact missed**: 28.363 against 25.6 | lanes check, 04aa52d |
-| mutants: 26 of 30 over all modules, 14 of 20 in control | met with the extra bench stall_gate_tb: 27 of 30 and 19 of 20. The design's own bench alone catches 25 of 30 (a **miss** at a release, where extra benches do not count) and 16 of 20; the survivors cannot be seen at the ports | mutants check (pass) on this branch's bench; 27 of 30 and 17 of 20 on b6cc4f2 |
-| coverage of lines and branches at least 90 % | 100 % and 99.15 % (584 of 589) with the extra bench, 100 % and 99.2 % by the design's own bench, measured without the run from random register values; the coverage check errors while that run fails | coverage on this branch's bench; 100 % and 98.98 % on b6cc4f2 |
+| mutants: 26 of 30 over all modules, 14 of 20 in control | met with the extra bench stall_gate_tb: 27 of 30 and 20 of 20. The design's own bench alone catches 25 of 30 (a **miss** at a release, where extra benches do not count) and 17 of 20; the three survivors cannot be seen at the ports | mutants check (pass) on the RTL of 0ee8d1d; 27 of 30 and 19 of 20 before it, 27 of 30 and 17 of 20 on b6cc4f2 |
+| coverage of lines and branches at least 90 % | 100 % of 1,756 lines and 99.49 % of branches (582 of 585, missing the saturated pair index and the two scan_mode selects), by the design's own bench alone as well | coverage on the RTL of 0ee8d1d; 100 % and 99.15 % (584 of 589) before it, 100 % and 98.98 % on b6cc4f2 |
 | no control output unknown after reset (Icarus, four-state) | passes | reset_x, 04aa52d |
 | final netlist equal to the synthesized one, and to the RTL | equivalence passes with scan_en and scan_mode at 0 (route1); **rtl failed** in route1 on 251 registers, which were false differences: synthesis had renamed the flops of unpacked arrays, and route2 synthesizes them as flat registers ; sign-off on route2 proves all registers' next states equal to the RTL (7 of 51,137 compare points rest on 20,000 random cycles); route4's whole run passes both | signoff logic on route1, 85ac1bd; signoff rtl on route2, b7cdc97; whole signoff run on route4 (a896f2c layout, 80200d3 checks) |
 
@@ -103,17 +103,17 @@ unpacker's beat registers load at every edge, and their valid flags carry
 the meaning. Commit fae952a holds the SRAM wrapper's read-and-write
 assertion off until the synchronized reset has acted, which a bench run
 from random register values tripped at time 0. The 12 bench runs, the
-coverage, the four-state reset simulation, the lane-count check and the
-stall-gate check pass on this RTL; the mutants have not been run on it.
+coverage, the four-state reset simulation, the lane-count check, the
+stall-gate check and the mutants pass on this RTL.
 
 What stands now:
 
 - Specification, interface and design review in `doc/`, the reference
   model with its checks, and the generated test cases.
 - The whole RTL at full size, LANES = 3, and the self-checking testbench
-  with 12 runs. Eleven pass, and the run from random register values is
-  a listed miss (below). Coverage reaches lines 100 % and branches
-  99.2 % without that run, and coverage and the mutants run in CI.
+  with 12 runs, which all pass, the run from random register values
+  among them. Coverage reaches lines 100 % and branches 99.49 %, and
+  coverage and the mutants run in CI.
 - The flow to GDS (runs route1, route2, route2e and route3): synthesis with hierarchy kept
   and unpacked arrays as flat registers, scan flop swap, a floorplan
   derived from the data flow on an outline fixed at RTL freeze (die
@@ -228,19 +228,43 @@ Open, each with its figure above or in `runs/`:
   coefficient unit's stage gates and of a multiplier's second gate, none
   of which the ports show. The probe cannot move into the design's own
   bench, because `signoff`'s design check refuses a bind there as
-  reaching inside the design, so a release run counts 25 of 30 and 16 of
+  reaching inside the design, so a release run counts 25 of 30 and 17 of
   20 and misses the first bar. The three survivors of the main draw are
-  not visible at the ports: sigma_hat_q[14] cleared in reset (the first
-  symbol start after a core reset always loads SIGMA_INIT before
-  sigma_hat is read), drain_rows[64] stuck at 1 (bit 0 cannot carry
-  into the kept bits of (x + 2) >> 2) and ready_pointer[0] stuck at 0.
-  The last changes the pick only in a tie with the last granted context,
-  and a copy of the sequencer that reported every cycle in which the two
-  pointers pick differently reported none in any of the 12 runs. In
-  control, the reset term of the bus stage's data gate survives, since
-  fft_out_data is not defined while fft_out_valid is low. The monitor's
-  window opens only after a STATUS read, so the cycles from the ready
-  falling to the gates closing are not timed.
+  not visible at the ports, so no port check can be written for them:
+  - sigma_hat_q[14] cleared in reset. sigma_hat is read only by the
+    threshold's SG2 multiply, a threshold needs a pair that is not past
+    NP, and after a core reset only a symbol start ends the past state.
+    That first symbol start loads SIGMA_INIT, because loaded_q is clear.
+  - drain_rows[64] stuck at 1. The bit is bit 0 of the real part of
+    R[0][2] and, in the second drain half, of R[2][2], and rounding
+    drops it, since (x + 2) >> 2 takes no carry from bit 0.
+  - ready_pointer[0] stuck at 0. The pointer only enters the picks made
+    in cycles without a step grant, and moving it from g + 1 to g (g the
+    last granted context) changes such a pick only when g ties for
+    furthest with another ready context. The step picked (ready_step)
+    does not depend on the pointer. With no grant since its own, g is a
+    candidate again only after its step has been written back, or after
+    step 7 once it has been drained and loaded again. Steps write back
+    in grant order, so the two became ready one after the other with no
+    step granted in between, and the first has waited since. That wait
+    cannot last. Exact write-backs are at least 5 cycles apart at
+    LANES = 3, each drain takes the 2 cycles right after its step-7
+    write-back, and a load blocks at most 2 cycles in a row. A rival
+    that was written back is therefore passed over for at most 4 cycles
+    once a hold is free. When the holds are all taken, the steps left as
+    one frees finish over at least three write-back gaps, which add up
+    to 16 cycles or more, and a gap of 6 cycles leaves a cycle with a
+    grant. No write-back follows g's step 7, so a grant falls into the
+    free cycles after g's drain or after the load ahead of g's. A copy
+    of the sequencer that compared both pointers found 1,977 ties for
+    furthest in 6.6 M picks over 252 runs (the 12 bench runs and 240
+    with random input gaps and output stalls), none of them with the
+    last granted context, and the mutant's port traces equal the
+    design's in the 12 runs and 60 others.
+
+  In control all 20 are caught, 3 of them by the extra bench alone. The
+  monitor's window opens only after a STATUS read, so the cycles from
+  the ready falling to the gates closing are not timed.
 - LANES = 5 misses its exact rate in the lane-count check (28.363 lane
   cycles per exact against 25.6); it is listed in `tests/lanes/misses.txt`.
 - The bus stage's flops are placed at the east edge, next to fft_out, so
