@@ -410,6 +410,19 @@ set ungated_delays 0
 set movers {}
 set group_nets [lmap group $groups {lindex $group 0}]
 set group_names [lmap net $group_nets {$net getName}]
+
+# Every group is worked on at once, a round of tries at a time with one timing update a round. With
+# the port registers on the ungated clock (commit 0ee8d1d), a group at a time took more than an hour.
+proc measure_group {far} {
+  set times [lmap mover $far {arrival [iterm_pin [lindex $mover 0]] core_clk slow}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc update_arrivals {} {
+  estimate_parasitics -placement
+  sta::arrivals_invalid
+  sta::worst_slack_cmd max
+}
+set work {}
 foreach group $groups {
   lassign $group net far
   set sum_x 0
@@ -432,78 +445,133 @@ foreach group $groups {
     $iterm disconnect
     $iterm connect $buffer_net
   }
-  # Up to four sources are tried; the estimate's error on one corrects the choice of the next.
-  set bias 0.0
-  set tried {}
-  set kept {}
-  for {set try 0} {$try < 4} {incr try} {
-    set best {}
-    foreach source $sources {
-      lassign $source candidate at x y
-      if {[lsearch -exact $group_nets $candidate] >= 0 || [lsearch -exact $tried $candidate] >= 0} continue
-      set estimate [expr {$at + 20.0 + 0.2 * [microns [expr {abs($x - $cx) + abs($y - $cy)}]]}]
-      if {![llength $best] || abs($estimate + $bias - $core_mean) < abs([lindex $best 1] + $bias - $core_mean)} {
-        set best [list $candidate $estimate]
+  # state: net far buffer buffer_net cx cy bias tried kept done estimate input measured
+  lappend work [dict create net $net far $far buffer $buffer buffer_net $buffer_net cx $cx cy $cy \
+    bias 0.0 tried {} kept {} done 0 estimate 0.0 input [$buffer findITerm A] measured 0.0]
+}
+
+# Up to four sources are tried for each group; the estimate's error on one corrects the choice of
+# the next.
+for {set try 0} {$try < 4} {incr try} {
+  set open 0
+  set next_work {}
+  foreach entry $work {
+    if {![dict get $entry done]} {
+      set best {}
+      foreach source $sources {
+        lassign $source candidate at x y
+        if {[lsearch -exact $group_nets $candidate] >= 0 || [lsearch -exact [dict get $entry tried] $candidate] >= 0} continue
+        set estimate [expr {$at + 20.0 + 0.2 * [microns [expr {abs($x - [dict get $entry cx]) + abs($y - [dict get $entry cy])}]]}]
+        set bias [dict get $entry bias]
+        if {![llength $best] || abs($estimate + $bias - $core_mean) < abs([lindex $best 1] + $bias - $core_mean)} {
+          set best [list $candidate $estimate]
+        }
+      }
+      if {[llength $best]} {
+        lassign $best source estimate
+        dict lappend entry tried $source
+        dict set entry estimate $estimate
+        set input [dict get $entry input]
+        if {[$input getNet] ne "NULL"} {
+          $input disconnect
+        }
+        $input connect $source
+        incr open
+      } else {
+        dict set entry done 1
       }
     }
-    if {![llength $best]} break
-    lassign $best source estimate
-    lappend tried $source
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $source
-    estimate_parasitics -placement
-    sta::arrivals_invalid
-    sta::worst_slack_cmd max
-    set times [lmap mover $far {arrival [iterm_pin [lindex $mover 0]] core_clk slow}]
-    set measured [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts $report [format "ungated_try %s source %s estimate_ps %.1f measured_ps %.1f" [$buffer getName] \
-      [$source getName] $estimate $measured]
-    # Early results win over late ones, since delay buffers mend them below.
-    set early [expr {$measured <= $core_mean + 10.0}]
-    if {![llength $kept] || ($early && ($measured > [lindex $kept 1] || [lindex $kept 1] > $core_mean + 10.0)) \
-        || (!$early && [lindex $kept 1] > $core_mean + 10.0 && $measured < [lindex $kept 1])} {
-      set kept [list $source $measured]
-    }
-    if {abs($measured - $core_mean) <= 15.0} break
-    set bias [expr {$measured - $estimate}]
+    lappend next_work $entry
   }
-  if {![llength $kept]} {
-    flow_fail "no ungated clock net to feed the flops of [$net getName]"
+  set work $next_work
+  if {!$open} break
+  update_arrivals
+  set next_work {}
+  foreach entry $work {
+    if {![dict get $entry done]} {
+      set measured [measure_group [dict get $entry far]]
+      set source [lindex [dict get $entry tried] end]
+      puts $report [format "ungated_try %s source %s estimate_ps %.1f measured_ps %.1f" [[dict get $entry buffer] getName] \
+        [$source getName] [dict get $entry estimate] $measured]
+      # Early results win over late ones, since delay buffers mend them below.
+      set kept [dict get $entry kept]
+      set early [expr {$measured <= $core_mean + 10.0}]
+      if {![llength $kept] || ($early && ($measured > [lindex $kept 1] || [lindex $kept 1] > $core_mean + 10.0)) \
+          || (!$early && [lindex $kept 1] > $core_mean + 10.0 && $measured < [lindex $kept 1])} {
+        dict set entry kept [list $source $measured]
+      }
+      if {abs($measured - $core_mean) <= 15.0} {
+        dict set entry done 1
+      }
+      dict set entry bias [expr {$measured - [dict get $entry estimate]}]
+    }
+    lappend next_work $entry
   }
-  lassign $kept source measured
-  set input [$buffer findITerm A]
+  set work $next_work
+}
+set next_work {}
+foreach entry $work {
+  if {![llength [dict get $entry kept]]} {
+    flow_fail "no ungated clock net to feed the flops of [[dict get $entry net] getName]"
+  }
+  lassign [dict get $entry kept] source measured
+  set input [dict get $entry input]
   $input disconnect
   $input connect $source
-  # An early result is brought up to the mean by delay buffers between the source and the group's
-  # buffer, one at a time and each measured, up to eight.
-  set chain 0
-  while {$core_mean - $measured > 10.0 && $chain < 8} {
-    incr chain
-    incr ungated_delays
-    set upstream [$input getNet]
-    set delay [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_delay$chain"]
-    set delay_net [odb::dbNet_create $block "[$buffer_net getName]_delay$chain"]
-    $delay_net setSigType CLOCK
-    [$delay findITerm A] connect $upstream
-    [$delay findITerm Y] connect $delay_net
-    $input disconnect
-    $input connect $delay_net
-    set input [$delay findITerm A]
-    $delay setLocation $cx $cy
-    $delay setPlacementStatus PLACED
-    estimate_parasitics -placement
-    sta::arrivals_invalid
-    sta::worst_slack_cmd max
-    set times [lmap mover $far {arrival [iterm_pin [lindex $mover 0]] core_clk slow}]
-    set measured [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts $report [format "ungated_delay %s buffers %d measured_ps %.1f" [$buffer getName] $chain $measured]
+  dict set entry measured $measured
+  dict set entry chain 0
+  lappend next_work $entry
+}
+set work $next_work
+
+# An early result is brought up to the mean by delay buffers between the source and the group's
+# buffer, one a round for each group that is still early, up to eight.
+for {set round 0} {$round < 8} {incr round} {
+  set added 0
+  set next_work {}
+  foreach entry $work {
+    if {$core_mean - [dict get $entry measured] > 10.0} {
+      set chain [expr {[dict get $entry chain] + 1}]
+      dict set entry chain $chain
+      incr ungated_delays
+      incr added
+      set buffer [dict get $entry buffer]
+      set input [dict get $entry input]
+      set upstream [$input getNet]
+      set delay [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_delay$chain"]
+      set delay_net [odb::dbNet_create $block "[[dict get $entry buffer_net] getName]_delay$chain"]
+      $delay_net setSigType CLOCK
+      [$delay findITerm A] connect $upstream
+      [$delay findITerm Y] connect $delay_net
+      $input disconnect
+      $input connect $delay_net
+      dict set entry input [$delay findITerm A]
+      $delay setLocation [dict get $entry cx] [dict get $entry cy]
+      $delay setPlacementStatus PLACED
+      dict set entry delayed 1
+    }
+    lappend next_work $entry
   }
-  foreach mover $far {
+  set work $next_work
+  if {!$added} break
+  update_arrivals
+  set next_work {}
+  foreach entry $work {
+    if {[dict exists $entry delayed]} {
+      dict unset entry delayed
+      dict set entry measured [measure_group [dict get $entry far]]
+      puts $report [format "ungated_delay %s buffers %d measured_ps %.1f" [[dict get $entry buffer] getName] \
+        [dict get $entry chain] [dict get $entry measured]]
+    }
+    lappend next_work $entry
+  }
+  set work $next_work
+}
+foreach entry $work {
+  lassign [dict get $entry kept] source
+  foreach mover [dict get $entry far] {
     lassign $mover iterm at
-    lappend movers [list $iterm $at [$net getName] [$source getName] $measured]
+    lappend movers [list $iterm $at [[dict get $entry net] getName] [$source getName] [dict get $entry measured]]
   }
 }
 # A buffer left without a load goes, with its net.
