@@ -129,9 +129,12 @@ while {[llength $pending_leaves]} {
 puts "cts: $leaf_splits leaf nets split, $leaf_moves leaf drivers moved to their sinks"
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM takes the nearest net of the ungated trunk that feeds clock gates or flops. Its clock then
-# arrives at about the clock gates' time, a gate and a local tree ahead of the flops, which gives its
-# inputs hold margin and its outputs setup margin.
+# Each SRAM takes the nearest net of the ungated trunk that feeds clock gates. Its clock then arrives
+# at about the clock gates' time, a gate and a local tree ahead of the flops, which gives its inputs
+# hold margin and its outputs setup margin. Nets that feed ungated flops only are left out: with the
+# port registers on the ungated clock (commit 0ee8d1d) they are many and arrive at the flops' time,
+# and the tree stage of run route6 met 2,823 hold misses down to -131 ps at the SRAM inputs
+# (route4: 1,816 down to -93.6 ps).
 set trunk_leaves {}
 set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending]} {
@@ -149,7 +152,7 @@ while {[llength $pending]} {
           lappend pending [$output getNet]
         }
       }
-    } elseif {[regexp {^(ICG|SDF|DFF)} $name]} {
+    } elseif {[regexp {^ICG} $name]} {
       set leaf 1
     }
   }
@@ -161,7 +164,7 @@ while {[llength $pending]} {
   }
 }
 if {![llength $trunk_leaves]} {
-  flow_fail "no ungated clock net drives a clock gate or a flop"
+  flow_fail "no ungated clock net drives a clock gate"
 }
 set report [open $reports/cts.txt w]
 foreach sram $srams {
@@ -401,8 +404,15 @@ foreach entry [ungated_nets $block] {
       lappend far [list $iterm $at]
     }
   }
-  if {[llength $far]} {
-    lappend groups [list $net $far]
+  # A net's far flops are split by position into groups of at most 16, each with a buffer of its
+  # own: on run route6's first tree whole leaf nets of the bus stage hung on one BUFx4 each and came
+  # out up to 58 ps late.
+  set far [lsort -integer -index 0 [lmap mover $far {
+    lassign [[lindex $mover 0] getAvgXY] - x y
+    list [expr {$x / [dbu 8.0] * 1000000000 + $y}] {*}$mover
+  }]]
+  for {set first 0} {$first < [llength $far]} {incr first 16} {
+    lappend groups [list $net [lmap entry [lrange $far $first [expr {$first + 15}]] {lrange $entry 1 end}]]
   }
 }
 set ungated_buffers 0
@@ -434,7 +444,8 @@ foreach group $groups {
   }
   set cx [expr {$sum_x / [llength $far]}]
   set cy [expr {$sum_y / [llength $far]}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clkbuf_ungated_[incr ungated_buffers]"]
+  set buffer_master [expr {[llength $far] > 4 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "clkbuf_ungated_[incr ungated_buffers]"]
   set buffer_net [odb::dbNet_create $block "clknet_ungated_$ungated_buffers"]
   $buffer_net setSigType CLOCK
   [$buffer findITerm Y] connect $buffer_net
@@ -458,10 +469,23 @@ for {set try 0} {$try < 4} {incr try} {
   foreach entry $work {
     if {![dict get $entry done]} {
       set best {}
+      # A source further than 80 um gives the buffer's input a slow edge (268 ps on route6's first
+      # tree); such sources are taken only when no nearer one is left.
+      set near {}
+      set far_sources {}
       foreach source $sources {
         lassign $source candidate at x y
         if {[lsearch -exact $group_nets $candidate] >= 0 || [lsearch -exact [dict get $entry tried] $candidate] >= 0} continue
-        set estimate [expr {$at + 20.0 + 0.2 * [microns [expr {abs($x - [dict get $entry cx]) + abs($y - [dict get $entry cy])}]]}]
+        set distance [microns [expr {abs($x - [dict get $entry cx]) + abs($y - [dict get $entry cy])}]]
+        if {$distance > 80.0} {
+          lappend far_sources [list $candidate $at $distance]
+        } else {
+          lappend near [list $candidate $at $distance]
+        }
+      }
+      foreach source [expr {[llength $near] ? $near : $far_sources}] {
+        lassign $source candidate at distance
+        set estimate [expr {$at + 20.0 + 0.2 * $distance}]
         set bias [dict get $entry bias]
         if {![llength $best] || abs($estimate + $bias - $core_mean) < abs([lindex $best 1] + $bias - $core_mean)} {
           set best [list $candidate $estimate]
