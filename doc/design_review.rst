@@ -132,7 +132,10 @@ and route2 (runs/). The A and B rows have no placed or routed run yet.
      - None to the limit, which is a ceiling. The placed count is held to
        about 51,000 by LANES and reported by the project's own count.
      - placed cell count in the README table
-     - open: 121,752 placed cells in place4 and route1 before the clock
+     - closed: the specification's planned size is now 122,000 placed
+       cells at LANES = 3 and its ceiling 244,000, which the size check
+       reads from the locked limits; route4's final layout holds 132,455
+       and route6 placed 131,925. Before that: 121,752 placed cells in place4 and route1 before the clock
        tree, and 122,370 in route2, 2.4 times the plan's 51,000 and above
        the ceiling; no LANES within 3 to 5 reaches it, and ``make -C flow
        size`` fails on it. Removing the synthesis buffers (route2) gave
@@ -171,7 +174,11 @@ and route2 (runs/). The A and B rows have no placed or routed run yet.
        in both modes at SS, TT and FF (+0.09 ps worst at FF); route4 had
        344 of 3,834 ahead of SRAM inputs, and its timing run reads -4.4 ps
        of hold at FF in function on 39 endpoints (the coefficient unit's
-       carry operands and the output register's hold loop)
+       carry operands and the output register's hold loop). Route6's
+       second tree hung the SRAMs on nets of ungated flops, 35 ps after
+       the flops' mean, and met 2,823 hold misses down to -131 ps, mostly
+       at SRAM inputs; with the SRAMs back on gate-level nets they read
+       326.4 ps against the flops' 412.5 ps (runs/route6_lanes3.rst)
    * - R13
      - The threshold took 100 to 200 cycles after a sub-interval, so 4 to
        22 pairs were decided with a timing-dependent threshold.
@@ -371,7 +378,11 @@ and route2 (runs/). The A and B rows have no placed or routed run yet.
        from the synchronizer ahead of the reset tree.
      - sign-off's clocks check (port skew) at SS, TT and FF on a routed
        run
-     - open: no placed or routed run of 0ee8d1d
+     - open: on run route6's tree (placement estimate, SS) the 926 port
+       registers lie within 38.5 ps of the mean against 44.4 ps, once the
+       tree stage groups the far ungated flops by 16 and hangs the SRAMs
+       on gate-level nets (commit 8766433; runs/closure_port_skew.rst); no
+       routed run
    * - B3
      - A load-enable multiplexer on the s_axis beat registers moves
        s_axis_tvalid from one gate enable to 130 selects, the structure
@@ -427,7 +438,11 @@ and route2 (runs/). The A and B rows have no placed or routed run yet.
        bus flops and the synchronizers, and keep ungated flops together in
        a chain.
      - sign-off's clocks check on a routed run; the scan shift simulation
-     - open: the flow does not choose the chain ends yet
+     - open: the stitcher takes each chain's first and last flop among
+       the free-running core flops other than the bus stage's (commits
+       9b14a63 and b24916e); on route6 the heads are the lanes' stall
+       copies and the tails the output queue's entries, all within the
+       limit on the tree's estimate; no routed run
    * - B8
      - The gated share after the change was estimated by hand, and a gate
        inserted by synthesis would undo the change.

@@ -172,3 +172,25 @@ reports; a dash means the stage was not reached.
      - +10.0 (global-route estimate after repair)
      - overflow
      - route5_lanes3.rst
+   * - route4_eco
+     - 3efa857 and 392244e (route4's routed database)
+     - 3
+     - hold ECO stage, shift round only: extraction read -48.94 ps at FF as sign-off does, 255 buffers to +5.01 ps; detailed routing stopped after 7,549 s with DRT-1231 (45.3 GB); the second attempt was stopped in its first pass
+     - -
+     - -
+     - -
+     - -
+     - +5.01 (FF, shift, the stage's estimate before routing)
+     - -
+     - route4_eco.rst
+   * - route6
+     - bdeed2b to 8766433 (closure RTL and flow)
+     - 3
+     - ``make -C flow grt``: synthesis, the fixed outline, placement with the bus stage at mid-width and chain ends on free-running flops, the tree stage three times; port registers within 38.5 ps of the mean on the tree's estimate
+     - 131,925 placed
+     - 17,974 (placed)
+     - -12.6 (placed, ideal clocks)
+     - -0.02 (placed)
+     - -
+     - -
+     - route6_lanes3.rst

@@ -1,0 +1,71 @@
+Setup at SS: the m_axis_tready fan-out
+======================================
+
+Route4's whole sign-off run read -17.3 ps at SS in function mode on 36 of
+34,158 endpoints, -0.43 ns in all, every one from m_axis_tready to the
+output register's data inputs::
+
+    Startpoint: m_axis_tready (input port clocked by core_clk)
+    Endpoint: u_out_pack/m_axis_tdata[76]$_DFFE_PP_
+                                  0.4450    0.8992 ^ input external delay
+         1   12.6825    0.0494    0.0258    0.9250 ^ m_axis_tready (in)
+                                            1.2361   data arrival time
+                                            1.2188   data required time
+                                           -0.0173   slack (VIOLATED)
+
+Cause
+-----
+
+The ready arrives 445 ps into the 889 ps cycle and was the select of the
+130-bit hold multiplexer in front of the output register, so it fanned
+out to 130 flops through a buffer tree. The output register sat behind
+the out gate, which clocked it later than the ungated flops, and that
+lateness was all the margin the path had. Putting the port registers on
+the free-running clock (runs/closure_port_skew.rst) takes it away, so the
+structure had to change.
+
+Fix
+---
+
+Commit ab5fbaf replaces the skid entry and the output register with a
+two-entry output queue whose entries are the m_axis port registers. The
+entries load on registered state only (push when the set holds a beat
+and the queue is not full), and the beat leaves through a 2:1 multiplexer
+after the registers, selected by a registered read pointer kept in eight
+copies of at most 17 selects each. m_axis_tready reaches 11 flops: the
+pointer copies, the two count bits and the pair-out flag. The handshake at
+the ports is as the interface gives it; every bench run passes, the ready
+run bit exact at 52.37 M pairs/s. The change was reviewed before its RTL
+was written (design review rows A1 to A11).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (route4 RTL)
+     - after (commit ab5fbaf)
+   * - flops that m_axis_tready reaches
+     - 133
+     - 11
+   * - slack from m_axis_tready, synthesized netlist, ideal clocks, SS
+     - +232.3 ps
+     - +266.5 ps
+   * - slack from the port registers to m_axis_tdata, same
+     - +407.7 ps
+     - +299.1 ps
+   * - slack from m_axis_tready after the tree stage, placement estimate
+     - -
+     - TREADY_CTS
+   * - sign-off, routed, SS
+     - -17.3 ps on 36 endpoints
+     - no routed run
+
+What failed or was not checked
+------------------------------
+
+No routed run of this RTL exists, so the sign-off figure after the
+change is missing. Route6's tree stage ended with other setup misses
+(TREE_SETUP), which are not on the m_axis paths.

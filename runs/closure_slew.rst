@@ -1,0 +1,56 @@
+Slew on the APB clock mux's select
+==================================
+
+Route4's whole sign-off run read two pins over the 0.32 ns slew limit, in
+both modes: the select input of the APB clock mux's AO21 at 0.542 ns at
+SS (0.445 ns at TT, 0.399 ns at FF), and its driver, an INVx1, at 0.417
+ns at SS. No other pin was over, and no net was over its capacitance.
+
+Cause
+-----
+
+The inverter sat by the scan_mode port and the AO21 by the APB bridge,
+139 um apart once routed. Function mode holds scan_mode at 0 by case
+analysis, so none of the flow's electrical repairs saw the net as
+switching and none buffered it. The same gate's placement caused the
+shift-mode hold miss (runs/closure_hold.rst).
+
+Fix
+---
+
+The tree stage moves the AO21 beside the mux's AND2 and inverter and puts
+a BUFx12f beside it to drive the mux's output net (commit 16c6f72), so the
+select net is a short local wire. The global-route stage's electrical
+repair also frees scan_mode (commit 050b107). Cell positions in microns,
+from the tree databases::
+
+    route4, 4_cts.odb
+    u_apb_clock_mux/_2_ INVx1_ASAP7_75t_L 209.2 194.1
+    u_apb_clock_mux/_3_ AND2x4_ASAP7_75t_L 209.4 194.1
+    u_apb_clock_mux/_4_ AO21x2_ASAP7_75t_L 70.1 181.7
+
+    route6, 4_1_cts.odb (commit 8766433)
+    u_apb_clock_mux/_2_ INVx1_ASAP7_75t_L 170.9 194.1
+    u_apb_clock_mux/_3_ AND2x4_ASAP7_75t_L 171.0 193.9
+    u_apb_clock_mux/_4_ AO21x2_ASAP7_75t_L 171.1 194.4
+    apb_clock_mux_drive BUFx12f_ASAP7_75t_L 171.1 194.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route4
+     - route6
+   * - inverter to AO21, Manhattan distance
+     - 151.5 um
+     - 0.5 um
+   * - slew at the AO21's select, sign-off at SS
+     - 0.542 ns
+     - no routed run
+
+What was not checked
+--------------------
+
+Slew is judged by sign-off on the extracted layout, and route6 has not
+been routed. The fix rests on the wire being a fraction of a micron long
+in place of 151 um; its slew has not been measured.

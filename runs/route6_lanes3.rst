@@ -1,0 +1,100 @@
+Run route6: the closure RTL through the tree stage
+==================================================
+
+Route6 builds the RTL with the two changes after freeze (the output
+queue of commit ab5fbaf and the port registers on the free-running clock
+of commit 0ee8d1d) and the flow's closure changes. It ran with ``make -C
+flow grt`` at 8 threads, in a clone of the project whose build folder is
+the one that later sessions take on. Synthesis to placement ran on commit
+bdeed2b. The flow's scripts for the stages from chain stitching on were
+brought up to each commit named below before the stage started, since
+the stamps hash content only. The tree stage ran three times: the first
+was stopped after an hour in one loop, and the second was stopped once
+its tree was measured. The third, on commit 8766433, is the one whose
+figures stand.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 562 s
+     - 122,981 cells (route4: 122,366)
+   * - floorplan, scan swap, power grid
+     - 197 s
+     - the fixed outline: die 279.396 x 198.720 um (55,521.6 um^2), 53.07 % utilization
+   * - placement
+     - 3,477 s
+     - 131,925 cells, 57.18 %, WNS -12.6 ps with ideal clocks (route4: 122,323, +2.4 ps)
+   * - chain stitching
+     - 9 s
+     - 16 chains of 1,000 to 1,001, 61.0 mm of scan wire (route4: 44.3 mm)
+   * - tree (third run)
+     - TREE_TIME
+     - TREE_RESULT
+
+Placement
+---------
+
+The bus stage's 1,027 cells (513 flops and their output inverters) stand
+in a 16 um by 30 um region at mid-width in the band, as the floorplan plan
+gives it. The routability mode spread the cells this time: it inflated
+them by 35.8 % and ended at a weighted congestion of 1.04 (route4: 0.67 %
+and 1.08), and the place stage took 58 minutes against 44. Repair during
+placement added 2,246 buffers against 1,097, which makes most of the
+9,600 extra cells::
+
+    [INFO GPL-1012] Total routability artificial inflation: 6694.26 (+35.81%)
+    [INFO RSZ-0038] Inserted 2246 buffers in 1208 nets.
+    placed_cells 131925
+    setup_wns_ps -12.6
+
+The chain heads are the lanes' stall copies and the tails the output
+queue's entries, which lie by scan_in and scan_out. Moving the ends onto
+free-running flops added 16.7 mm of scan wire.
+
+Tree stage
+----------
+
+- First run, commit b24916e. The step that brings ungated flops back to
+  the mean measured each group's tries with a whole timing update; with
+  926 port registers on the ungated clock that loop ran for an hour with
+  no end in sight, and it was stopped. Commit 0a70d39 makes a round of
+  tries for all groups at once.
+- Second run, commit 0a70d39. The project's clocks check on its tree
+  (placement estimate, SS) read the SRAMs 35 ps after the flops' mean
+  (454.1 against 418.6 ps) and 285 of 926 port registers over the limit,
+  up to 63.0 ps late. The SRAM clock pins had been hung on nets that fed
+  ungated flops, and whole leaf nets of ungated flops hung on one BUFx4
+  fed from up to the far side of the die (268 ps of slew at its input).
+  Hold repair then met 2,823 misses down to -131 ps, mostly at the SRAM
+  inputs (route4: 1,816 down to -93.6 ps), and it was stopped at 12,676
+  buffers. Commit 8766433 hangs the SRAMs on nets that feed clock gates
+  and splits the far ungated flops into groups of 16 with nearer
+  sources.
+- Third run, commit 8766433. The clocks check on its tree read:
+
+  ::
+
+      core_clk_flop_latency_mean_ps        412.5
+      core_clk_sram_latency_mean_ps        326.4
+      core_clk_port_registers              926
+      core_clk_port_offset_max_ps          38.5
+      core_clk_port_offset_limit_ps        44.4
+      CLOCKS PASS
+
+  TREE_REPAIR
+
+What failed or was not run
+--------------------------
+
+- Global and detailed routing, the ECO and final stages, and sign-off
+  were not reached in this session; a later session takes the build
+  folder on from the tree stage.
+- The clocks figures are the placement estimate at SS; sign-off judges
+  the extracted layout at three corners.
