@@ -301,6 +301,13 @@ origins at x = 209.4 to 274.3 um, by the east pins, so the fft_in wires
 cross most of the width. The fft_in pins present up to 40 fF for that
 reason.
 
+The RTL from commit 0ee8d1d changes both: the data flops are on the
+free-running clock and load on every cycle, so fft_out_data follows
+fft_in_data one cycle later whether or not it is valid, and only
+fft_out_valid marks a word. The flow places the bus stage in a 16 um wide
+region at mid-width (run route6), so the bus runs half the width in and
+half out. No views of that layout exist yet.
+
 Timing views
 ------------
 
@@ -436,7 +443,10 @@ From the views:
   obstruction.
 - No capture-mode constraints and no views of shift.
 
-The flow has changed since a896f2c (the hold ECO stage, the APB clock
-mux's placement), and none of those changes has a routed run yet. The
+The RTL and the flow have changed since a896f2c: the output queue and the
+port registers on the free-running clock (commits ab5fbaf and 0ee8d1d),
+the hold ECO stage, the APB clock mux's placement, the chain ends and the
+bus stage's region. None of those changes has a routed run yet, and each
+of the misses above has its fix and record in runs/closure_*.rst. The
 committed views stay route4's until a new layout passes through
 ``make handoff``.

@@ -48,8 +48,10 @@ about 96 cycles, for bubbles, so the engine must keep the lanes busy
 whenever any work can issue.
 
 LANES is a parameter of ``dojran_qrd``. It is set once, from the first
-synthesis, to the value within 3 to 5 that brings the placed cell count
-nearest 51,000. The chosen value and the count are recorded in runs/.
+synthesis, to the smallest value within 3 to 5, which is LANES = 3. The
+planned size at that value is 122,000 placed cells, and the ceiling is
+twice that, 244,000. The first plan's 51,000 cells could not be met by any
+LANES in the range. The chosen value and the counts are recorded in runs/.
 
 Throughput is measured by the workload run of the testbench. Two symbols
 of 1,638 pairs are offered back to back, as fast as s_axis_tready allows
@@ -690,9 +692,11 @@ Floorplan and clocking
 The outline is a rectangle of aspect 1.4:1 with its long edges north and
 south, sized for 53 % utilization, (standard cells + macros) / core, on the
 synthesized netlist. The plan's estimate of 60,000 cells (9,600 um^2) and
-eight SRAMs of 1,556 um^2 gave 41,600 um^2, about 241 x 173 um; the outline
-is recomputed from the first synthesis at the chosen LANES and recorded in
-runs/.
+eight SRAMs of 1,556 um^2 gave 41,600 um^2, about 241 x 173 um. The
+outline was recomputed from the netlist frozen at LANES = 3 and is fixed
+from then on, so that a later RTL change cannot grow it: die 279.396 x
+198.720 um (55,521.6 um^2, within the 55,800 um^2 limit), core 275.076 x
+194.400 um. The utilization is reported at each run instead.
 
 - North strip: IB0 to IB2, WB0 and WB1 flush with the north core edge,
   in facing pairs (R0 and MY) because each SRAM has its pins on one

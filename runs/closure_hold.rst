@@ -55,7 +55,7 @@ Before and after
      - +5.01 ps (255 buffers, routing not finished)
    * - route6 tree stage, hold misses before repair (placement estimate)
      - 1,816 down to -93.6 ps
-     - TREE_HOLD
+     - 1,133 down to -83.4 ps; 2,475 buffers to +4.7 ps at FF (route4: 3,192)
 
 What failed or was not checked
 ------------------------------

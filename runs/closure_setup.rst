@@ -56,9 +56,12 @@ Before and after
    * - slack from the port registers to m_axis_tdata, same
      - +407.7 ps
      - +299.1 ps
-   * - slack from m_axis_tready after the tree stage, placement estimate
+   * - slack from m_axis_tready after the tree stage, placement estimate, SS
      - -
-     - TREADY_CTS
+     - +94.4 ps (to read_pointer[4])
+   * - slack from the port registers to m_axis_tdata, same
+     - -
+     - +29.1 ps (m_axis_tdata[1])
    * - sign-off, routed, SS
      - -17.3 ps on 36 endpoints
      - no routed run
@@ -68,4 +71,7 @@ What failed or was not checked
 
 No routed run of this RTL exists, so the sign-off figure after the
 change is missing. Route6's tree stage ended with other setup misses
-(TREE_SETUP), which are not on the m_axis paths.
+(-48.6 ps on 145 endpoints, -2.96 ns in all, lane 2's multiplier partial
+products and u_budget/mul_hl_q; route4's tree stage ended at -20.8 ps on
+14), which are not on the m_axis paths. The output paths keep 29.1 ps on
+the placement estimate, which extraction may take back.

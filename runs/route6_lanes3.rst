@@ -35,8 +35,8 @@ Stages
      - 9 s
      - 16 chains of 1,000 to 1,001, 61.0 mm of scan wire (route4: 44.3 mm)
    * - tree (third run)
-     - TREE_TIME
-     - TREE_RESULT
+     - 1,852 s, and 160 s for shift
+     - port registers within 38.5 ps of the mean; setup -48.6 ps on 145 endpoints after repair; hold +6.8 ps at SS and +4.7 ps at FF with 2,475 buffers; shift hold +5.0 ps with 283 buffers
 
 Placement
 ---------
@@ -88,7 +88,27 @@ Tree stage
       core_clk_port_offset_limit_ps        44.4
       CLOCKS PASS
 
-  TREE_REPAIR
+  The stage's report, on the placement estimate::
+
+      apb_clock_mux_gate u_apb_clock_mux/_4_ from_um 151.9 190.8 to_um 171.0 194.0 drive_loads 2
+      apb_tree_ps 155.4 core_mean_ps 410.6 shift_offset_estimate_ps 28.0
+      setup_slow_before_repair_ps -265.9
+      hold_slow_before_repair_ps -83.4
+      setup_slow_final_ps -48.6
+      hold_slow_final_ps 6.8
+      hold_fast_final_ps 4.7
+      setup_tns_final_ps -2958.1
+      hold_buffers_function 2475
+      hold_buffers_shift 283
+
+  Setup before repair was worst at the output packer's control gate
+  enable (-265.9 ps, route4: -202.3 ps at its out gate), and after
+  repair at lane 2's multiplier partial products and the budget unit's
+  multiplier (-48.6 ps on 145 endpoints, route4: -20.8 ps on 14). The
+  paths from m_axis_tready keep +94.4 ps and those to m_axis_tdata
+  +29.1 ps. Hold before repair had 1,133 misses down to -83.4 ps (route4:
+  1,816 down to -93.6 ps) and took 2,475 buffers (route4: 3,192); shift
+  took 283 (route4: 404).
 
 What failed or was not run
 --------------------------
