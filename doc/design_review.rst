@@ -124,7 +124,13 @@ and route2 (runs/). The A and B rows have no placed or routed run yet.
        enable (runs/route4_lanes3.rst), and sign-off's timing run on
        route4 reads -17.3 ps at SS on 36 of the output register's data
        inputs, from m_axis_tready through its port buffer and the tree
-       that fans the hold select out to 130 flops
+       that fans the hold select out to 130 flops. Commit ab5fbaf takes
+       m_axis_tready to 11 flops, and route6's tree stage reads +94.4 ps
+       from it on the placement estimate. The output packer's control gate
+       enable, which read_grant from the output buffer reaches, was the
+       worst setup endpoint before that stage's repair (-265.9 ps) and
+       still reads -31.9 ps after it (runs/route6_lanes3.rst); no routed
+       run
    * - R10
      - The cells limit of 102,000 lets a synthesized netlist of 153,000
        logic cells pass.

@@ -83,6 +83,10 @@ line::
 What is not checked yet
 -----------------------
 
-These are placement-estimate figures at SS only. Sign-off judges the
+The change costs setup elsewhere: on route6's tree the unpacker's
+distance registers (a_abs_q), which take the beat registers' data, fail
+setup by up to 45.0 ps on 80 endpoints on the placement estimate, since
+the beat registers now launch at the mean instead of behind their gate
+(runs/route6_lanes3.rst). These are placement-estimate figures at SS only. Sign-off judges the
 routed layout's extracted wires at SS, TT and FF, and no routed run of
 this tree exists. The margin to the limit is 5.9 ps.

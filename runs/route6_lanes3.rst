@@ -106,7 +106,14 @@ Tree stage
   repair at lane 2's multiplier partial products and the budget unit's
   multiplier (-48.6 ps on 145 endpoints, route4: -20.8 ps on 14). The
   paths from m_axis_tready keep +94.4 ps and those to m_axis_tdata
-  +29.1 ps. Hold before repair had 1,133 misses down to -83.4 ps (route4:
+  +29.1 ps. A query of the stage's database (placement estimate, SS)
+  found 82 of the failing endpoints in the two port units: 80 are the
+  unpacker's a_abs_q, the absolute values of the distance that are taken
+  from the s_axis beat registers, down to -45.0 ps, and two are gate
+  enables, the output packer's control gate (-31.9 ps, from read_grant)
+  and the unpacker's u_cg_c. The beat registers now launch at the core
+  mean instead of behind their gate, which takes that margin from the
+  distance path. Hold before repair had 1,133 misses down to -83.4 ps (route4:
   1,816 down to -93.6 ps) and took 2,475 buffers (route4: 3,192); shift
   took 283 (route4: 404).
 
