@@ -186,11 +186,11 @@ reports; a dash means the stage was not reached.
    * - route6
      - bdeed2b to 8766433 (closure RTL and flow)
      - 3
-     - ``make -C flow grt``: synthesis, the fixed outline, placement with the bus stage at mid-width and chain ends on free-running flops, the tree stage three times; port registers within 38.5 ps of the mean on the tree's estimate
+     - ``make -C flow grt``: synthesis, the fixed outline, placement with the bus stage at mid-width and chain ends on free-running flops, the tree stage three times; port registers within 38.5 ps of the mean on the tree's estimate; global route converged with no overflow, setup -132.4 ps after its repair, stopped in hold repair
      - 131,925 placed
      - 17,974 (placed)
      - -12.6 (placed, ideal clocks)
      - -0.02 (placed)
      - -
-     - -
+     - 0 (first route)
      - route6_lanes3.rst

@@ -117,11 +117,36 @@ Tree stage
   1,816 down to -93.6 ps) and took 2,475 buffers (route4: 3,192); shift
   took 283 (route4: 404).
 
+Global route, stopped in hold repair
+------------------------------------
+
+The global-route stage (commit 8766433's script with the locked
+legalization of commit 014c784) was still in its hold repair when the
+session's runs ended, so it wrote no database. Its log so far::
+
+    M2             1088788        576305           52.93%             0 /  0 /  0
+    Total          6962737       2369467           34.03%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1618768 um
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -189.731 |   -17478.8 |   -17844.5 |    624 | u_budget/mul_hl_q\[13\]$_DFF_P_/D
+        final |      12 |    3068 |       47 |      0 |   108 |    +0.0% | -132.377 |    -7143.2 |     -814.4 |     68 | u_budget/mul_hl_q\[13\]$_DFF_P_/D
+    [INFO RSZ-0046] Found 1790 endpoints with hold violations.
+         1060 |       0 |    1667 |            0 |    +0.4% |  -2.862 |  -2.862 | u_in_unpack/commit_seen_q$_SDFF_PN0_/SI
+
+The first route converged to no overflow in 10 extra iterations, with
+17 % more wire than route4's (1,618,768 against 1,388,040 um) and M2 at
+52.9 % against 41.9 %. Setup on the global route's estimate began at
+-189.7 ps and the stage's repair left -132.4 ps on 68 endpoints, worst in
+the budget unit's multiplier (route4: -28.1 ps). Hold repair had added
+1,667 buffers and was stuck on one endpoint at -2.9 ps. This layout
+misses timing by far more than route4's did; the spread placement and
+the longer wires are the first suspects, and the budget unit's paths
+need reading before any detailed route of it.
+
 What failed or was not run
 --------------------------
 
-- Global and detailed routing, the ECO and final stages, and sign-off
-  were not reached in this session; a later session takes the build
-  folder on from the tree stage.
+- The global-route stage did not finish, and detailed routing, the ECO
+  and final stages and sign-off were not reached; the build folder keeps
+  every stage to the tree for a later session.
 - The clocks figures are the placement estimate at SS; sign-off judges
   the extracted layout at three corners.

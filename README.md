@@ -38,7 +38,9 @@ of its cause and fix in `runs/closure_*.rst`:
   flops instead of 133 (commit ab5fbaf). Route6's tree stage reads
   +94.4 ps from the ready, but -48.6 ps on 145 other endpoints on its
   placement estimate: lane 2's multipliers, and 80 distance registers of
-  the unpacker that now take data launched at the core mean.
+  the unpacker that now take data launched at the core mean. Its global
+  route, stopped in hold repair, read -132.4 ps after setup repair, worst
+  in the budget unit's multiplier (runs/route6_lanes3.rst).
 - Port-register skew, 58.6 ps against 44.5 ps: every core-domain port
   register is on the free-running clock (commit 0ee8d1d), chains start and
   end on such flops, and the tree stage balances them; run route6's tree
