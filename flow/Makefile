@@ -68,7 +68,7 @@ export FLOW_HOME PLATFORM_DIR NUM_THREADS RESULTS REPORTS LOGS DIE_AREA CORE_ARE
 
 SCRIPT_LIB := scripts/setup.tcl scripts/checks.tcl
 
-.PHONY: image-final all cts grt route eco final gds final-checks floorplan-final shares-final size bus clocks image shares synth synth-timing floorplan place ci-flow check-floorplan early clean FORCE
+.PHONY: route-memory-trial image-final all cts grt route eco final gds final-checks floorplan-final shares-final size bus clocks image shares synth synth-timing floorplan place ci-flow check-floorplan early clean FORCE
 all: gds
 
 synth: $(RESULTS)/1_synth.v $(REPORTS)/cells_by_unit.txt
@@ -251,6 +251,16 @@ $(STAMPS)/drt.hash: FORCE $(DRT_INPUTS)
 
 $(RESULTS)/5_route.odb: $(STAMPS)/drt.hash
 	$(TIME) -o $(LOGS)/5_2_route.time openroad -exit -no_init -threads $(ROUTE_THREADS) scripts/detail_route.tcl > $(LOGS)/5_2_route.log 2>&1 || { tail -20 $(LOGS)/5_2_route.log; exit 1; }
+
+# MEMORY TRIAL OF THE DETAILED ROUTER
+# The first pass on the global-route database, with the C library's allocator or a preloaded one
+# (TRIAL_PRELOAD), sampled for memory (scripts/route_memory_trial.sh); stopped after TRIAL_SECONDS.
+TRIAL ?= glibc
+TRIAL_PRELOAD ?=
+TRIAL_SECONDS ?= 900
+TRIAL_THREADS ?= 7
+route-memory-trial: $(RESULTS)/5_1_grt.odb
+	bash scripts/route_memory_trial.sh $(TRIAL) $(TRIAL_THREADS) $(TRIAL_SECONDS) "$(TRIAL_PRELOAD)"
 
 # HOLD ECO
 # One round a mode on the routed database (scripts/eco_hold.tcl): extraction, hold repair, and

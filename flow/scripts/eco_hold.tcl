@@ -84,6 +84,15 @@ detailed_placement -max_displacement {2000 400}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# On run route7 the global-route stage's legalization among locked cells left five of its hold
+# buffers illegal and the placement check stopped it (DPL-0033). As there, the design is then
+# legalized with every cell free to move; a cell that moves loses its wires below and is routed
+# again. This fallback has not run in this stage yet.
+if {[catch {check_placement} message]} {
+  puts "legalization with locked cells left illegal cells: $message"
+  puts $report "legalization_unlocked 1"
+  detailed_placement -max_displacement {2000 400}
+}
 check_placement -verbose
 foreach corner {slow fast} {
   foreach check {max min} {
@@ -175,7 +184,41 @@ global_route -end_incremental -congestion_report_file $reports/eco_${mode}_conge
 if {$rerouted == 0} {
   puts $report "eco_route_skipped 1"
 } else {
-  detailed_route -output_drc $reports/eco_${mode}_drc.rpt -save_guide_updates -verbose 1
+  # A pin whose access points a new neighbour or a kept wire took stops the router with DRT-1231
+  # (route4's shift round, after 7,549 s, on a cell that the round had not touched). The wires of
+  # every net on that pin's cell are then removed too and the nets are routed again, up to three
+  # times; the report counts the retries. This retry has not run yet.
+  set attempt 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_${mode}_drc.rpt -save_guide_updates -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    incr attempt
+    # The error itself carries only its code; the pin is in the router's message before it.
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt > 3 || $message ne "DRT-1231" || [llength $pins] == 0} {
+      error "eco detailed route failed: $message"
+    }
+    set pin [lindex $pins end]
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco detailed route failed on $pin, whose cell $inst_name is not in the design"
+    }
+    puts $report "eco_route_retry_pin $pin"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+  }
+  puts $report "eco_route_retries $attempt"
   set violations [llength [lsearch -all -inline [split [read [set drc [open $reports/eco_${mode}_drc.rpt]]] "\n"] "violation type:*"]]
   close $drc
   puts $report "eco_route_violations $violations"
