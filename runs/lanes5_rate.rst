@@ -1,0 +1,185 @@
+LANES = 5 exact rate
+====================
+
+The sequencer keeps eight exact contexts. At LANES = 4 and 5 each step of
+a context is at least 22 cycles from its read to the next read (21 in RUN,
+1 in READY), and the lanes take 16/LANES cycles for it. At LANES = 5 the eight contexts
+give 8 x 25.6 = 204.8 context cycles per exact, of which 8 x 22 = 176 go
+to the steps, so turnovers and waits must fit in 28.8. The margin is 80 at
+LANES = 4.
+
+The all-exact rate case at LANES = 5 takes 28.363 cycles per exact against
+25.6. We traced a copy of the sequencer once per cycle (grants, port use,
+context states and steps, lanes issued) and counted over the bench's window,
+result sets 8 to 88. The copy is made, built and run by::
+
+    python3 tests/lanes/trace_rate.py 5 4 3
+
+It leaves rtl/ untouched and builds as the lane-count check does, at two
+threads. A cycle counts as turnover when a context is draining, free,
+loading, or loaded and waiting for its first step read.
+
+Measurement
+-----------
+
+.. list-table:: Context cycles per exact, summed over the eight contexts
+   :header-rows: 1
+
+   * - state
+     - LANES = 3
+     - LANES = 4
+     - LANES = 5
+   * - RUN
+     - 272.00
+     - 236.60
+     - 192.64
+   * - READY, steps 1 to 7
+     - 16.20
+     - 8.78
+     - 11.04
+   * - READY at step 0
+     - 37.58
+     - 4.51
+     - 11.07
+   * - DRAIN
+     - 2.00
+     - 2.00
+     - 5.11
+   * - FREE
+     - 1.07
+     - 1.12
+     - 2.40
+   * - LOAD
+     - 3.95
+     - 2.99
+     - 4.64
+   * - cycles per exact
+     - 41.600
+     - 32.000
+     - 28.363
+
+LANES 3 and 4 keep the lanes busy in every cycle of the window. At
+LANES = 5 the lanes issue 127.6 operations per exact and leave 14.21 lane
+slots idle (2.84 cycles). The eight contexts advance one step each per
+round of the lanes, so they finish together and the result sets leave in
+bursts of eight, 50 to 78 cycles long, about every 230 cycles. The idle
+slots fall almost entirely in those turnovers:
+
+.. list-table:: LANES = 5, per exact
+   :header-rows: 1
+
+   * - figure
+     - steps only
+     - turnover
+   * - cycles
+     - 18.80
+     - 9.56
+   * - idle lane slots
+     - 0.91
+     - 13.30
+   * - port: write-backs
+     - 5.91
+     - 2.06
+   * - port: step reads
+     - 5.66
+     - 2.33
+   * - port: drains
+     - 0
+     - 2.00
+   * - port: loads
+     - 0
+     - 1.99
+   * - port idle after a phase read
+     - 1.24
+     - 0.46
+   * - port idle, no context ready
+     - 5.91
+     - 0.30
+   * - port idle, held steps full
+     - 0.07
+     - 0.42
+
+Stall, output slots and dispatch cost little. The engine never stalled in
+the window. A wider trace of the same run, with the dispatch inputs added,
+refused no dispatch for an output slot, and free contexts waited 1.24
+context cycles per exact for the load ahead of them and 0.14 for
+pop_ready. The coefficient unit has no busy state, and held steps were
+full in 0.5 port cycles per exact.
+
+Cause
+-----
+
+The working buffer's port is not short on average. At 25.6 cycles per
+exact it would carry 20 accesses and about 1.7 cycles blocked by the phase
+rule, 85 % of its slots. The loss comes from the order of the grants. A
+drain and a load are granted ahead of a step read, and in a turnover all
+eight contexts drain and load within one or two rounds while steps 6 and 7,
+both phase steps, block a read after each of theirs. In the 9.56 turnover
+cycles per exact the port is busy in 8.38 and blocked by the phase rule in
+0.46 more, and step reads fall to one per 4.1 cycles against the 3.2 that
+five lanes consume. The new contexts
+then wait 11.07 cycles on average for their first read, behind contexts
+further on, and the batch stays together.
+
+At LANES = 4 the same bursts occur (eight sets in 84 cycles), but each
+exact leaves 10.38 port cycles idle, so the turnover fits. At LANES = 3 one
+context waits at step 0 most of the time and the held steps are full in
+19.01 port cycles per exact, so the split above does not apply there.
+
+Fix
+---
+
+We tried changes on a copy of the sequencer in the build folder only. The
+copy carried sixteen context entries, with the number in use and the grant
+order chosen at run time. With eight in use and the order unchanged, its
+trace matched the unmodified sequencer in every cycle.
+
+.. list-table:: LANES = 5, rate_exact on the trial copy
+   :header-rows: 1
+
+   * - change
+     - cycles per exact
+   * - none
+     - 28.363
+   * - step reads ahead of drains and loads
+     - 25.750
+   * - 9, 10, 12, 16 contexts (the working buffer has the rows)
+     - 27.712, 26.812, 26.887, 27.262
+   * - exact dispatches at least 21, 23, 25, 26 cycles apart
+     - 26.700, 27.188, 27.837, 27.950
+   * - 9 contexts, dispatches 25 cycles apart
+     - 25.988
+   * - step reads first, dispatches 25 cycles apart
+     - 26.450
+
+Only the grant order meets the check's limit of 25.85. With it, the bursts
+spread to 70 to 115 cycles, the idle lane slots drop to 2.55 per exact, and
+a new context waits 3.00 cycles for its first read. All six runs of the
+lane-count check passed bit exact on the copy, as did the lone, stall and
+steady runs. With the order unchanged the same copy fails the steady run at
+LANES = 5, with largest delays of 1,194 and 2,463 cycles against a bound of
+200.
+
+The change is limited to LANES = 5. A drain or a load takes the port only in
+a cycle in which no step read can be granted:
+
+.. code-block:: systemverilog
+
+   localparam bit STEPS_FIRST = LANES == 5;
+
+   assign step_possible = STEPS_FIRST && ready_found && hold_found && !phase_granted;
+   // grant_drain and grant_load each gain && !step_possible
+
+Every input comes from registers, and the change adds no state, so it costs a few
+gates in the grant logic. LANES 3 and 4 build the same logic as now. The
+rule in the specification's section Working-buffer slot rule does not order
+drains, loads and step reads, so the text still holds. A lone context has no
+step to read when it drains, so its latency is unchanged, which the lone run
+confirms.
+
+What was not done
+-----------------
+
+The RTL is unchanged, and the miss stays listed. The grant order was not
+tried at LANES 3 and 4 and was not synthesized or timed. The trial copy is
+not kept in the repository.
