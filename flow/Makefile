@@ -60,6 +60,9 @@ MAX_ROUTING_LAYER ?= M7
 PLACE_DENSITY ?= 0.65
 # The bus stage's 513 scan flops (about 170 um^2) in a 16 um slice of the 30 um band
 BUS_REGION_WIDTH ?= 16
+# CI's global placement checks the netlist, floorplan and constraints and is not carried further, so
+# its second pass drops the timing and routability modes, which take most of the stage's time.
+CI_PLACE_MODES ?=
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
 TIME := /usr/bin/time -f '%e s, %M kB'
@@ -102,10 +105,10 @@ image-final: $(RESULTS)/6_final.odb $(RESULTS)/5_1_grt.odb
 	test -s $(REPORTS)/final.png && test -s $(REPORTS)/congestion.png && test -s $(REPORTS)/overview.png
 
 # CI stops after global placement and judges that database; repair and legalization run in the full flow.
-ci-flow: $(RESULTS)/3_1_global_place.odb $(RESULTS)/2_1_floorplan.odb
-	@for stage in 1_synth 2_1_floorplan 2_2_scan 2_3_pdn 3_1_global_place; do echo "$$stage: $$(cat $(LOGS)/$$stage.time)"; done
-	PLACED_DB=$(RESULTS)/3_1_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_global.log
-	SHARES_DB=$(RESULTS)/3_1_global_place.odb $(OPENROAD) scripts/check_shares.tcl > $(LOGS)/shares_global.log 2>&1 || { tail -5 $(LOGS)/shares_global.log; exit 1; }
+ci-flow: $(RESULTS)/3_1_ci_place.odb $(RESULTS)/2_1_floorplan.odb
+	@for stage in 1_synth 2_1_floorplan 2_2_scan 2_3_pdn 3_1_ci_place; do echo "$$stage: $$(cat $(LOGS)/$$stage.time)"; done
+	PLACED_DB=$(RESULTS)/3_1_ci_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_global.log
+	SHARES_DB=$(RESULTS)/3_1_ci_place.odb $(OPENROAD) scripts/check_shares.tcl > $(LOGS)/shares_global.log 2>&1 || { tail -5 $(LOGS)/shares_global.log; exit 1; }
 	tail -3 $(LOGS)/shares_global.log
 
 # SLVT share and gated-flop share of the placed design
@@ -142,8 +145,8 @@ clocks: $(RESULTS)/6_final.odb
 	CLOCKS_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_clocks.tcl > $(LOGS)/clocks.log 2>&1 || { grep CLOCKS $(LOGS)/clocks.log; exit 1; }
 	grep CLOCKS $(LOGS)/clocks.log
 
-early: $(RESULTS)/3_1_global_place.odb
-	cd $(ROOT) && signoff run signoff/dojran_qrd.toml --early $(RESULTS)/3_1_global_place.odb
+early: $(RESULTS)/3_1_ci_place.odb
+	cd $(ROOT) && signoff run signoff/dojran_qrd.toml --early $(RESULTS)/3_1_ci_place.odb -j $(NUM_THREADS)
 
 clean:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(ORFS_WORK)
@@ -202,15 +205,20 @@ $(STAMPS)/place.hash: FORCE $(PLACE_INPUTS)
 $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 	$(TIME) -o $(LOGS)/3_place.time $(OPENROAD) scripts/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -20 $(LOGS)/3_place.log; exit 1; }
 
-# Global placement alone, for CI: place.tcl cut after the line that writes its global placement, so
-# that CI places exactly as the flow does. The place stage writes the same database on its way.
-$(STAMPS)/global_place.hash: FORCE $(PLACE_INPUTS)
-	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(BUS_REGION_WIDTH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+# Global placement alone, for CI: place.tcl cut after the line that writes its global placement, with
+# CI_PLACE_MODES on the second pass. It is written as 3_1_ci_place, so that it is never taken for the
+# place stage's own global placement.
+CI_PLACE_PASS := global_placement -density $$density -timing_driven -routability_driven
+$(STAMPS)/ci_place.hash: FORCE $(PLACE_INPUTS)
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(CI_PLACE_MODES) $(BUS_REGION_WIDTH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
-$(RESULTS)/3_1_global_place.odb: $(STAMPS)/global_place.hash
-	grep -qx 'write_stage 3_1_global_place' scripts/place.tcl || { echo "scripts/place.tcl writes no 3_1_global_place"; exit 1; }
-	sed '/^write_stage 3_1_global_place$$/q' scripts/place.tcl > $(BUILD)/global_place.tcl
-	$(TIME) -o $(LOGS)/3_1_global_place.time $(OPENROAD) $(BUILD)/global_place.tcl > $(LOGS)/3_1_global_place.log 2>&1 || { tail -20 $(LOGS)/3_1_global_place.log; exit 1; }
+$(RESULTS)/3_1_ci_place.odb: $(STAMPS)/ci_place.hash
+	for line in '$(CI_PLACE_PASS)' 'write_stage 3_1_global_place'; do \
+		test "$$(grep -cx "$$line" scripts/place.tcl)" = 1 || { echo "scripts/place.tcl has no single '$$line'"; exit 1; }; \
+	done
+	sed -e 's/^$(CI_PLACE_PASS)$$/global_placement -density $$density $(CI_PLACE_MODES)/' \
+		-e '/^write_stage 3_1_global_place$$/{s//write_stage 3_1_ci_place/;q}' scripts/place.tcl > $(BUILD)/ci_place.tcl
+	$(TIME) -o $(LOGS)/3_1_ci_place.time $(OPENROAD) $(BUILD)/ci_place.tcl > $(LOGS)/3_1_ci_place.log 2>&1 || { tail -20 $(LOGS)/3_1_ci_place.log; exit 1; }
 
 SCAN_STITCH_INPUTS := $(RESULTS)/3_place.odb scripts/scan_stitch.tcl $(SCRIPT_LIB)
 $(STAMPS)/scan_stitch.hash: FORCE $(SCAN_STITCH_INPUTS)
