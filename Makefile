@@ -22,17 +22,17 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --verify
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
 coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(THREADS) --out build/signoff/coverage
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
 
-# The extra bench on the design, then on a copy with the sequencer's slot copy stuck at 1
+# The extra bench on the design and on two broken copies, built side by side
 stall-gate:
-	bash tests/stall_gate/run.sh --self-test
+	THREADS=$(THREADS) bash tests/stall_gate/run.sh --self-test
 
 # The size check on a three-cell database, with the locked limits and with bad copies of them
 size-self-test:
@@ -48,7 +48,7 @@ reset-x:
 	bash tests/reset_x/run.sh
 
 lanes:
-	bash tests/lanes/run_lanes.sh
+	THREADS=$(THREADS) bash tests/lanes/run_lanes.sh
 
 # Whole rebuild to GDS and every check; outside CI
 signoff:

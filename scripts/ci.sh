@@ -15,14 +15,22 @@ tools() {
   return $status
 }
 
+# THREADS
+# THREADS is the budget of the whole run, every core unless given. The flow is mostly one thread of
+# synthesis and placement, so it takes a quarter and the simulation steps take the rest.
+threads=${THREADS:-$(nproc)}
+flow_threads=$((threads / 4 > 1 ? threads / 4 : 1))
+export THREADS=$((threads - flow_threads > 1 ? threads - flow_threads : 1))
+echo "$threads threads: $flow_threads for the flow, $THREADS for the simulations"
+
 # FLOW BESIDE THE SIMULATIONS
 # The flow steps share no files with the simulation steps, so they run in the background from the
 # start and are counted as one step when they end; their own logs and times stand in build/ci/flow.
 (
   STEP_LOGS=build/ci/flow
   source scripts/steps.sh
-  step flow make flow-ci
-  step early make early
+  step flow make flow-ci THREADS="$flow_threads"
+  step early make early THREADS="$flow_threads"
   summary
 ) > build/ci/flow.log 2>&1 &
 flow_pid=$!

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Lane-count check: cases regenerated for each LANES, results bit exact, lane cycles per pair within one cycle.
 # RTL_FILES overrides the design file list, LANES_LIST the lane counts, CASE_GENERATOR the generator.
+# THREADS (4 unless given) is shared by the lane counts' builds.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -19,23 +20,24 @@ runs=(
 # apart; one that passes fails the check, so the list stays true.
 misses=${MISSES_FILE:-tests/lanes/misses.txt}
 [ -f "$misses" ] || { echo "missing $misses"; echo "LANES CHECK FAIL"; exit 1; }
-missed=0
 
-status=0
-for lanes in ${LANES_LIST:-3 4 5}; do
-  cases=build/lanes/$lanes
-  obj=build/lanes/obj_$lanes
+# ONE LANE COUNT
+# Cases, build and runs in the lane count's own folders; the output ends with the listed misses seen.
+check_lanes() {
+  local lanes=$1 build_jobs=$2
+  local cases=build/lanes/$lanes obj=build/lanes/obj_$lanes
+  local status=0 missed=0 run name log verdict listed
   rm -rf "$cases"
   mkdir -p "$cases" "$obj"
 
   if ! python3 "${CASE_GENERATOR:-model/gen_cases.py}" --lanes "$lanes" --out "$cases" > "$cases/gen.log" 2>&1; then
-    echo "LANES $lanes: case generation failed"; tail -5 "$cases/gen.log"; status=1; continue
+    echo "LANES $lanes: case generation failed"; tail -5 "$cases/gen.log"; echo "missed 0"; return 1
   fi
 
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$build_jobs" \
        --top-module lanes_tb -GLANES="$lanes" -Mdir "$obj" -o sim \
        $models $rtl tb/qrd_bench.sv tests/lanes/lanes_tb.sv > "$obj/build.log" 2>&1; then
-    echo "LANES $lanes: build failed"; grep -m5 "%Error" "$obj/build.log"; status=1; continue
+    echo "LANES $lanes: build failed"; grep -m5 "%Error" "$obj/build.log"; echo "missed 0"; return 1
   fi
 
   for run in "${runs[@]}"; do
@@ -59,6 +61,35 @@ for lanes in ${LANES_LIST:-3 4 5}; do
     printf "LANES %s  %-32s %s\n" "$lanes" "$name" "$verdict"
     grep "^rate:" "$log" | sed 's/^/    /'
   done
+  echo "missed $missed"
+  return $status
+}
+
+# LANE COUNTS SIDE BY SIDE
+# The counts share no files, so they build at once and split THREADS between their compilers.
+lane_counts=(${LANES_LIST:-3 4 5})
+threads=${THREADS:-4}
+((threads >= 1)) || threads=1
+slots=$((threads < ${#lane_counts[@]} ? threads : ${#lane_counts[@]}))
+mkdir -p build/lanes
+for index in "${!lane_counts[@]}"; do
+  while (($(jobs -rp | wc -l) >= slots)); do
+    wait -n
+  done
+  build_jobs=$((threads / slots + (index % slots < threads % slots)))
+  lanes=${lane_counts[index]}
+  { check_lanes "$lanes" "$build_jobs"; echo "status $?"; } > "build/lanes/$lanes.out" 2>&1 &
+done
+wait
+
+status=0
+missed=0
+for lanes in "${lane_counts[@]}"; do
+  out=build/lanes/$lanes.out
+  grep -v -e "^missed [0-9]*$" -e "^status [0-9]*$" "$out"
+  grep -qx "status 0" "$out" || status=1
+  seen=$(sed -n 's/^missed \([0-9]*\)$/\1/p' "$out" | tail -1)
+  missed=$((missed + ${seen:-0}))
 done
 
 echo "listed misses seen: $missed"
