@@ -73,7 +73,6 @@ sign-off figure yet. Other open items:
   which brings the count to 27, does not count at a release.
 - Detailed routing took 12,253 s and peaked at 47.6 GB in route4, past the
   machine's memory (runs/closure_runtime.rst).
-- CI takes longer than its 20-minute aim (below).
 - LANES = 5 misses its exact rate in the lane-count check (28.363 lane
   cycles against 25.6), listed in `tests/lanes/misses.txt`.
 - The hand-off views in `views/` are built from route4's layout, which is
@@ -98,7 +97,7 @@ on the RTL of commit 0ee8d1d (the tree merged in 63818c3).
 | placed cells within 244,000 (twice the planned 122,000 at LANES = 3) | met: 132,455 in route4's final layout; route6 placed 131,925 (plan 122,000) | size check on route4, a896f2c; route6 placement, bdeed2b |
 | die at most 55,800 um^2, outline fixed at RTL freeze | 279.396 x 198.720 um, 55,521.6 um^2; utilization 53.07 % at floorplan and 57.18 % placed | route6 floorplan and placement, bdeed2b |
 | LANES within 3 to 5 | 3 | syn1, 9f243a7 |
-| pin sides, macro orientation, signal layers M2 to M7, power on M7 to M9 | floorplan check passes on route4's final database and on CI's global placement | route4, a896f2c; CI, 55c5819 |
+| pin sides, macro orientation, signal layers M2 to M7, power on M7 to M9 | floorplan check passes on route4's final database and on CI's global placement | route4, a896f2c; CI, d9e0dee |
 | SLVT at most 28 % of cells | 3.09 % (4,099 of 132,455) | shares check on route4, a896f2c |
 | full scan, 16 chains balanced to one flop | 16,001 scan flops in chains of 1,000 to 1,001, starting and ending on free-running flops, 61.0 mm of scan wire; route4's final netlist passes the shift simulation | route6, b24916e; scan shift on route4, a896f2c |
 | at least 85 % of flops behind clock gates | 93.78 % (15,015 of 16,011) in the synthesized netlist; 99.49 % before the port registers left the gates | synthesis of 0ee8d1d; route2, b7cdc97 |
@@ -113,7 +112,7 @@ on the RTL of commit 0ee8d1d (the tree merged in 63818c3).
 | no control output unknown after reset (four-state) | passes | reset_x, 0ee8d1d |
 | final netlist equal to the RTL | equivalence and the RTL register check pass | whole signoff run on route4 |
 | detailed routing within two hours and about 40 GB | **missed**: 12,253 s at 14 threads, 47.6 GB | route4, a896f2c |
-| CI within 20 minutes | **missed**: 60 minutes at 4 threads on a shared machine, with the flow beside the simulations (84 minutes with every step in turn) | CI from a clean clone, 63818c3; 55c5819 |
+| CI within 20 minutes | met: 11.7 minutes (704 s) at THREADS=6 on a machine shared with an 8-thread flow run; not measured at the default of every core on a clean machine | CI from a clean clone, d9e0dee |
 
 The cell ceiling and the die area are the specification's limits. Timing
 through the SRAMs rests on the typical-only view of fakeram7_64x256 with a
@@ -126,44 +125,67 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's checks, the case-file check, `signoff run --only
-lock,design,bench`, coverage, the mutants, the stall-gate check, the four-state reset
-simulation, the lane-count check, the size check's self-test, the flow through global placement
-with the floorplan check and the SLVT and gated-flop shares, and `signoff
-run --early` on the global placement database. CI's placement is the
-place stage's own script cut after global placement, so electrical and
-timing repair, legalization and the placement reports run only in the
-full flow. The flow steps run in the background beside the simulation
-steps, with which they share no files. CI prints each step's time. From a
-clean clone of commit 55c5819 with an empty HOME, at THREADS=4 on a
-machine shared with other runs, with every step in turn, CI passed in 84
-minutes:
+lock,design,bench`, coverage, the mutants, the stall-gate check, the
+four-state reset simulation, the lane-count check, the size check's
+self-test, the flow through global placement with the floorplan check and
+the SLVT and gated-flop shares, and `signoff run --early` on the global
+placement database. The flow stops on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected
+supply.
+
+CI's placement is the place stage's own script cut after global
+placement, with its second pass run without the timing-driven and
+routability-driven modes (`CI_PLACE_MODES` in flow/Makefile, empty). It
+is written as `3_1_ci_place.odb`, apart from the place stage's own
+`3_1_global_place.odb`. This placement only has to hold the design to the
+floorplan and scan targets and give `signoff run --early` its placed taps.
+With both modes, global placement took 39.0 minutes at 4 threads in the
+CI run of commit 55c5819, and without them it took 101 s at one thread in
+the run below. Both modes, electrical and timing repair, legalization and
+the placement reports stay in the full flow.
+
+`THREADS` is the budget of the whole CI run, every core unless given. A
+quarter of it, at least one thread, goes to the flow steps, which run in
+the background beside the simulation steps because they share no files
+with them. The rest goes to the simulation steps, and the `signoff` steps
+take their `-j` from it. The lane-count check builds its three lane
+counts side by side, and the stall-gate check builds the design and its
+two broken copies side by side, with the compiler jobs split between the
+builds. CI prints each step's time, and the flow step's log in
+build/ci/flow gives each stage's time.
+
+From a clean clone of commit d9e0dee with an empty HOME, at THREADS=6
+(one thread for the flow, five for the simulations) while an 8-thread
+flow run shared the 15-core machine, CI passed all 11 steps in 11.7
+minutes (704 s). The flow steps set that time, and the simulation steps
+beside them took 617 s:
 
 | step | time |
 |---|---|
-| model, cases, bench, coverage, reset_x | 3 min |
-| mutants | 9.7 min |
-| stall_gate (two Verilator builds) | 5.5 min |
-| lanes (three Verilator builds) | 12.4 min |
-| flow: synthesis, floorplan, scan swap, power grid | 10.6 min |
-| flow: global placement | 39.0 min |
-| early | 3.3 min |
+| model, cases | 12 s |
+| bench | 31 s |
+| coverage | 38 s |
+| mutants | 235 s |
+| stall_gate (three Verilator builds side by side) | 121 s |
+| reset_x, size_self_test | 9 s |
+| lanes (three Verilator builds side by side) | 171 s |
+| flow: synthesis | 245 s |
+| flow: floorplan, scan swap, power grid | 98 s |
+| flow: global placement | 101 s |
+| flow: floorplan and shares checks | 9 s |
+| early | 251 s |
 
-Global placement is nearly all of the place stage, and its
-routability-driven pass takes most of it. With the flow steps in the
-background (commit e51140f), CI from a clean clone of commit 63818c3 with
-an empty HOME, at THREADS=4 while an 8-thread flow run shared the
-machine, passed in 60 minutes (3,574 s): the flow steps took all of it
-(synthesis and global placement 3,368 s, early 206 s), and the
-simulation steps beside them 34 minutes (lanes 804 s, stall-gate 629 s,
-mutants 468 s). The new RTL's global placement spreads the cells further
-than route4's (runs/route6_lanes3.rst), which lengthened that step.
-The size self-test, added to CI after this run, takes 2 s. The
-lane-count check's listed miss stands in `tests/lanes/misses.txt`
+These step times come from that 6-thread run alone. The default on a clean
+15-core machine (three threads for the flow, twelve for the simulations)
+has not been measured. Before these changes, CI from a clean clone of
+commit 63818c3 at THREADS=4, also beside an 8-thread flow run, passed in
+60 minutes, nearly all of it in synthesis and global placement (3,368 s).
+The lane-count check's listed miss stands in `tests/lanes/misses.txt`
 (LANES = 5), and the check fails if it starts to pass or an unlisted one
 fails, as `signoff` does with `signoff/pending`. `make stall-gate` runs
-the extra bench on the design and then on two copies where it must
-fail: one whose sequencer reads the output buffer as never full, and one
-whose coefficient unit's stage gates no longer open for the reset.
+the extra bench on the design and on two copies where it must fail: one
+whose sequencer reads the output buffer as never full, and one whose
+coefficient unit's stage gates no longer open for the reset.
 `make handoff` builds the views that the chip team takes (GDS, LEF
 abstract, SS and FF timing models, netlist, SPEF and the modes' SDCs)
 from the final database into build/handoff, and `make check-views` checks
@@ -189,7 +211,7 @@ final database and netlist, the hand-off views with their checks, and last the f
 | `make -C flow check-liberty` | each hand-off timing view against OpenSTA timing of the layout at its corner, within 1 % or 2 ps; misses listed in `tests/views/misses.txt` | on copies with a setup arc and a clock-to-output table 10 ps later |
 
 Detailed routing runs at 14 threads (`ROUTE_THREADS`), the other stages
-at `THREADS` (8 unless given); a rebuild repeats a run's figures only at
+at `THREADS` (8 unless given, outside CI); a rebuild repeats a run's figures only at
 the same counts. In route4 detailed routing took 12,253 s and peaked at
 47.6 GB, above the machine's 47 GB, and a 16 GB swap file that is not part
 of the project carried the rest (runs/closure_runtime.rst).
