@@ -74,7 +74,11 @@ sign-off figure yet. Other open items:
 - Detailed routing took 12,253 s and peaked at 47.6 GB in route4, past the
   machine's memory (runs/closure_runtime.rst).
 - LANES = 5 misses its exact rate in the lane-count check (28.363 lane
-  cycles against 25.6), listed in `tests/lanes/misses.txt`.
+  cycles against 25.6), listed in `tests/lanes/misses.txt`. The eight
+  contexts turn over together, and their drains and loads take the
+  working-buffer port ahead of step reads, so the lanes run dry in each
+  turnover. Step reads first gave 25.750 on a traced copy of the
+  sequencer; the RTL is unchanged (runs/lanes5_rate.rst).
 - The hand-off views in `views/` are built from route4's layout, which is
   not signed off (doc/integration.rst).
 
