@@ -285,7 +285,11 @@ $(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.hash
 		openroad -exit -no_init -threads $(ROUTE_THREADS) scripts/eco_hold.tcl > $(LOGS)/5_3_eco_func.log 2>&1 || { tail -20 $(LOGS)/5_3_eco_func.log; exit 1; }
 	cat $(REPORTS)/eco_func.txt
 
-FINAL_INPUTS := $(RESULTS)/5_3_eco.odb scripts/final.tcl scripts/extract.tcl scripts/grid.tcl $(SCRIPT_LIB)
+# FINAL_IN can name another routed database of this build, such as 5_route.odb, for a reading of
+# the layout without the hold ECO; the final stage's report names its input.
+FINAL_IN ?= $(RESULTS)/5_3_eco.odb
+export FINAL_IN
+FINAL_INPUTS := $(FINAL_IN) scripts/final.tcl scripts/extract.tcl scripts/grid.tcl $(SCRIPT_LIB)
 $(STAMPS)/final.hash: FORCE $(FINAL_INPUTS)
 	$(call stamp,$(FINAL_INPUTS),)
 

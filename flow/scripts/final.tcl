@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/extract.tcl
-read_db $results/5_3_eco.odb
+read_db $::env(FINAL_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -26,8 +26,9 @@ check_supplies
 # hold buffers keep their flavour. A swap that leaves a hold miss at FF which was not there before
 # is taken back. On run route2, sign-off read -62.0 ps at SS after routing.
 # Extraction alters the database it runs on, so it runs in a session of its own (extract.tcl).
-extract_routed $results/5_3_eco.odb $results/6_eco.spef $results/6_eco_extract.tcl $::env(LOGS)/6_eco_extract.log 1
+extract_routed $::env(FINAL_IN) $results/6_eco.spef $results/6_eco_extract.tcl $::env(LOGS)/6_eco_extract.log 1
 set report [open $reports/eco.txt w]
+puts $report "final_input [file tail $::env(FINAL_IN)]"
 read_corner_libraries
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_DIR)/constraints/func.sdc
