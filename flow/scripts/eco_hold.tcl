@@ -61,11 +61,26 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-# HOLD REPAIR
+# INCREMENTAL ROUTE
 # The global router follows every net that repair changes, so that only those get new guides.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -start_incremental
+
+# ELECTRICAL AND SETUP REPAIR
+# On run route8's routed layout sign-off read nine pins of the scan enable tree over the 320 ps slew
+# limit (wire27650/A, 329 ps at SS), a net that only shift mode sees switching, and two endpoints of
+# the budget unit's multiplier short by up to 35.5 ps at SS after the final stage's threshold swaps,
+# behind an OR4x1 of 107 ps. The shift round repairs slew; the function round repairs setup with SLVT
+# cells allowed, as at global route. Hold repair then sees both.
+if {$mode eq "shift"} {
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80 -verbose
+} else {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_timing -setup -setup_margin 5 -skip_gate_cloning -max_utilization 80 -verbose
+}
+
+# HOLD REPAIR
 # Sign-off's extraction and this one part by a picosecond or two (final stage); the margin is 5 ps.
 # Setup is checked as repair goes, so a buffer that would break setup in this mode is not kept.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -max_utilization 80 -verbose

@@ -52,7 +52,7 @@ puts $report "hold_buffers_on_sram_inputs $sram_hold_buffers"
 # which builds their buffer trees. On run route4 the select's inverter (INVx1) sat by the scan_mode
 # port and drove the mux's AO21 151 um away, and sign-off read 0.542 ns of slew at SS there.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
@@ -91,7 +91,11 @@ foreach inst [$block getInsts] {
   dict set masters_before $inst [$inst getMaster]
 }
 global_route -start_incremental
+# The scan enable tree is freed here too: route8's tree, repaired only on the placement estimate,
+# read up to 329 ps at SS at its config gates' SE pins once routed.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set hold_cells [lmap inst [$block getInsts] {expr {[hold_buffer $inst] ? $inst : [continue]}}]
 foreach inst $hold_cells {
   $inst setDoNotTouch 1
