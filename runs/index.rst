@@ -205,3 +205,14 @@ reports; a dash means the stage was not reached.
      - +10.0 (global-route estimate after repair)
      - 0 (first route)
      - route7_lanes3.rst
+   * - route8
+     - 201b2ce (route7's RTL and flow with the legalization fallback)
+     - 3
+     - ``make -C flow route`` from synthesis on a new machine, then the final stage and GDS on the routed database without the hold ECO (``FINAL_IN``) and a whole sign-off run: 25 checks pass; setup -35.5 ps on 2 endpoints, shift hold -2.7 ps on 1, 9 slew pins on the scan enable tree; function hold and port skew pass
+     - 139,424 at global route
+     - 19,283 (sign-off)
+     - -35.5 (sign-off, SS)
+     - -0.04 (sign-off)
+     - -2.7 (sign-off, shift, FF); function +3.0
+     - 0 (first route); router 0 violations
+     - route8_lanes3.rst

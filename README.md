@@ -11,13 +11,14 @@ matrices arrive on a 128-bit AXI4-Stream, results leave on another, APB
 carries configuration and statistics, and a 512-bit bus passes through one
 flop stage.
 
-<img src="runs/img/overview_route4.png" width="480" alt="dojran_qrd, run route4's final layout with routing hidden: lanes green, coefficient unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage dark green, output packer dark magenta, registers blue; SRAM outlines along the north and south edges, pins on the edges">
+<img src="runs/img/overview_route8.png" width="480" alt="dojran_qrd, run route8's routed layout with routing hidden: lanes green, coefficient unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage dark green, output packer dark magenta, registers blue; SRAM outlines along the north and south edges, pins on the edges">
 
-Run route4's final layout (commit a896f2c), cells coloured by unit:
-lanes green, coefficient unit yellow, sequencer cyan, unpacker magenta,
-budget red, bus stage dark green, output packer dark magenta, registers
-blue. The input and working buffers sit on the north edge, the output
-buffer on the south. Routed and congestion pictures are in `runs/img`.
+Run route8's routed layout (commit 201b2ce, through the final stage
+without the hold ECO), cells coloured by unit: lanes green, coefficient
+unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage dark
+green (mid-width), output packer dark magenta, registers blue. The input
+and working buffers sit on the north edge, the output buffer on the
+south. Routed and congestion pictures are in `runs/img`.
 
 The design is described in `doc/`: the specification, the interface
 (ports, beat formats, registers), the design review table and the
@@ -27,52 +28,43 @@ Every run that decided something has a record in `runs/`, and
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run is route4's
-(layout of commit a896f2c, checks of 80200d3): **SIGNOFF OPEN**, 25 checks
-passing, with setup, hold, slew and port-register skew open on their
-pending rows (runs/route4_lanes3.rst). Each of those misses has a record
-of its cause and fix in `runs/closure_*.rst`:
+The block is **not signed off**. The latest whole sign-off run is
+route8's, on the routed layout of the closure RTL (commit 201b2ce) taken
+through the final stage without the hold ECO: 25 checks pass, and what
+is left is small (runs/route8_lanes3.rst). Against route4's run
+(commit a896f2c, SIGNOFF OPEN):
 
-- Setup at SS, -17.3 ps from m_axis_tready: the output stage is now a
-  two-entry queue selected after its registers, and the ready reaches 11
-  flops instead of 133 (commit ab5fbaf). Route6's tree stage reads
-  +94.4 ps from the ready, but -48.6 ps on 145 other endpoints on its
-  placement estimate: lane 2's multipliers, and 80 distance registers of
-  the unpacker that now take data launched at the core mean. Its global
-  route, stopped in hold repair, read -132.4 ps after setup repair, worst
-  in the budget unit's multiplier (runs/route6_lanes3.rst). The cause was
-  the global router's timing-blind layer assignment, which left a long
-  net of that multiplier on M2 and M3. With resistance-aware assignment
-  (commit 651346d), run route7 met setup (+0.12 ps) and hold (+10.0 ps)
-  on the global route's estimate, and then stopped at the placement
-  check, with five new hold buffers that the legalization could not
-  place among locked cells (runs/route7_lanes3.rst). The stage now falls
-  back to a free legalization; that has not run yet.
-- Port-register skew, 58.6 ps against 44.5 ps: every core-domain port
-  register is on the free-running clock (commit 0ee8d1d), chains start and
-  end on such flops, and the tree stage balances them; run route6's tree
-  reads 38.5 ps on the placement estimate at SS.
-- Hold at FF, -4.4 ps in function and -48.9 ps in shift: the APB clock
-  mux's gate placement and the global-route stage's legalization were the
-  causes, and the flow now places the gate beside its inverter and locks
-  unrepaired cells while it legalizes. The hold ECO's shift round on route4 reached
-  +5.0 ps with 255 buffers, but its routing stopped on DRT-1231
-  (runs/route4_eco.rst).
-- Slew on the APB clock mux's select: the same gate move makes the wire
-  0.5 um long instead of 151 um.
+- Setup at SS: -35.5 ps on 2 endpoints of the budget unit's multiplier
+  (route4: -17.3 ps on 36 from m_axis_tready, which now passes). The
+  output stage's two-entry queue (commit ab5fbaf) and the
+  resistance-aware global route (commit 651346d) took out route4's class.
+  The hold ECO's function round now also repairs setup (commit 2f71c15).
+- Hold: function mode passes at every corner (route4: -4.4 ps at FF).
+  Shift mode reads -2.7 ps on one synchronizer input at FF (route4:
+  -48.9 ps on 112), which the hold ECO repairs.
+- Port-register skew passes: 37.8 / 33.7 / 31.1 ps at SS / TT / FF
+  against 44.5 ps (route4: up to 58.6 ps), with every core-domain port
+  register on the free-running clock (commit 0ee8d1d).
+- Slew: the APB clock mux's select is mended; 9 pins of the scan enable
+  tree read up to 0.329 ns at SS against 0.32 ns. The global-route stage
+  and the ECO's shift round now repair that tree with margin
+  (commit 2f71c15).
+- IR drop passes at 2.78 / 2.79 % against 3 %, at 81.7 mW.
 
-Both RTL changes came after freeze, each with its reason from route4's
-reports and a review of the change before its RTL (design review rows A1
-to A11 and B1 to B9). Run route6 has built them through the tree stage.
-No layout with them has been routed, so none of these fixes has a
-sign-off figure yet. Other open items:
+The hold ECO stage has not completed on a routed layout yet, and the
+fixes of commit 2f71c15 have no routed run. Both RTL changes came after
+freeze, each with its reason from route4's reports and a review of the
+change before its RTL (design review rows A1 to A11 and B1 to B9).
+Other open items:
 
 - Mutants at a release: the design's own bench catches 25 of 30 over all
   modules against 26. The three survivors change no port under any legal
   input (runs/closure_mutants.rst), and the extra bench stall_gate_tb,
   which brings the count to 27, does not count at a release.
-- Detailed routing took 12,253 s and peaked at 47.6 GB in route4, past the
-  machine's memory (runs/closure_runtime.rst).
+- Detailed routing took 5,253 s in route8 (route4: 12,253 s on a slower
+  machine), within the two-hour aim, but peaked at 47.8 GB, past the
+  40 GB aim and the machine's memory without swap. Another allocator did
+  not change the curve (runs/closure_runtime.rst).
 - LANES = 5 misses its exact rate in the lane-count check (28.363 lane
   cycles against 25.6), listed in `tests/lanes/misses.txt`. The eight
   contexts turn over together, and their drains and loads take the
@@ -95,9 +87,9 @@ on the RTL of commit 0ee8d1d (the tree merged in 63818c3).
 |---|---|---|
 | throughput at least 51.0 M pairs/s | 52.52 M pairs/s | bench workload, 0ee8d1d |
 | bit exact with output ready low on a quarter of cycles | bit exact, ready low on 25.4 % of cycles, 52.37 M pairs/s | bench ready, 0ee8d1d |
-| core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | **missed** on route4: -17.3 ps on 36 of 34,158 endpoints, all from m_axis_tready (TT and FF pass). Route6's tree stage ends at -48.6 ps on 145 endpoints (lane 2's multipliers) on the placement estimate, with +94.4 ps from m_axis_tready; route7's global route +0.12 ps on its estimate after repair, not routed | whole signoff run on route4 (a896f2c layout, 80200d3 checks); route6, 8766433; route7, 651346d |
+| core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | **missed** on route8: -35.5 ps on 2 of 34,171 endpoints (u_budget/mul_hl_q[15] and [13]); TT and FF pass, and the m_axis_tready paths of route4's -17.3 ps on 36 endpoints pass | whole signoff run on route8 (201b2ce layout without the hold ECO); route4, a896f2c |
 | placed WNS within 5 % of the period (-45 ps) | met: -12.6 ps with ideal clocks (route4 +2.4 ps) | route6, bdeed2b; route4, a896f2c |
-| hold 8 ps at FF, every mode | **missed** on route4: -4.4 ps in function on 39 endpoints, -48.9 / -27.9 / -7.0 ps in shift at FF / TT / SS | whole signoff run on route4 |
+| hold 8 ps at FF, every mode | function mode met at every corner (+3.0 ps at FF); shift **missed** at FF by 2.7 ps on 1 endpoint, met at TT and SS (route4: -4.4 ps in function, -48.9 ps in shift) | whole signoff run on route8 (201b2ce layout without the hold ECO) |
 | placed cells within 244,000 (twice the planned 122,000 at LANES = 3) | met: 132,455 in route4's final layout; route6 placed 131,925 (plan 122,000) | size check on route4, a896f2c; route6 placement, bdeed2b |
 | die at most 55,800 um^2, outline fixed at RTL freeze | 279.396 x 198.720 um, 55,521.6 um^2; utilization 53.07 % at floorplan and 57.18 % placed | route6 floorplan and placement, bdeed2b |
 | LANES within 3 to 5 | 3 | syn1, 9f243a7 |
@@ -106,16 +98,16 @@ on the RTL of commit 0ee8d1d (the tree merged in 63818c3).
 | full scan, 16 chains balanced to one flop | 16,001 scan flops in chains of 1,000 to 1,001, starting and ending on free-running flops, 61.0 mm of scan wire; route4's final netlist passes the shift simulation | route6, b24916e; scan shift on route4, a896f2c |
 | at least 85 % of flops behind clock gates | 93.78 % (15,015 of 16,011) in the synthesized netlist; 99.49 % before the port registers left the gates | synthesis of 0ee8d1d; route2, b7cdc97 |
 | one flop on the 512-bit bus, flops at mid-width | 513 of 513 bits through exactly one flop (route4); route6 places the bus stage's 1,027 cells in a 16 x 30 um region at mid-width | bus check on route4, a896f2c; route6, bdeed2b |
-| clock-pin slew 60 ps at TT, port registers within 44.5 ps of the mean | **missed** on route4: port registers up to 56.6 / 58.0 / 58.6 ps at SS / TT / FF. Route6's tree: 38.5 ps, 0 of 926 over, clock-pin slew 53.0 ps, on the placement estimate at SS | whole signoff run on route4; clocks check on route6's tree, 8766433 |
-| static IR drop at most 3 % | met: VDD 2.19 %, VSS 2.50 % at 77.1 mW | whole signoff run on route4 |
-| slew, capacitance, port buffers | **missed** on route4: 2 pins on the APB clock mux's select, 0.542 ns at SS against 0.32 ns; no capacitance over; every switching port buffered | whole signoff run on route4 |
-| routing clean, DRC, LVS | pass: router 0 violations; the kit's deck on 112 of 560 windows, rules that stock blocks also break left aside | whole signoff run on route4 |
+| clock-pin slew 60 ps at TT, port registers within 44.5 ps of the mean | met: clock-pin slew 39.6 ps at TT; port registers 37.8 / 33.7 / 31.1 ps at SS / TT / FF, 0 of 926 over (route4: up to 58.6 ps) | whole signoff run on route8 (201b2ce layout without the hold ECO) |
+| static IR drop at most 3 % | met: VDD 2.78 %, VSS 2.79 % at 81.7 mW (route4: 2.19 % and 2.50 % at 77.1 mW) | whole signoff run on route8 (201b2ce layout without the hold ECO) |
+| slew, capacitance, port buffers | **missed** on route8: 9 pins of the scan enable tree at SS (14 at FF), up to 0.329 ns at SS against 0.32 ns; route4's APB clock mux select passes; no capacitance over; every switching port buffered | whole signoff run on route8 (201b2ce layout without the hold ECO) |
+| routing clean, DRC, LVS | pass: router 0 violations, 0 opens and shorts in 143,213 nets; the kit's deck on 112 of 560 windows, 42,282 markers in 15 rules that stock blocks also break left aside | whole signoff run on route8 (201b2ce layout without the hold ECO) |
 | LANES = 3, 4, 5 at 128/L and 64/L lane cycles per exact and update | LANES 3 and 4 pass; **LANES 5 exact missed**, 28.363 against 25.6 | lanes check, 0ee8d1d |
 | mutants: 26 of 30 over all modules, 14 of 20 in control | met with the extra bench: 27 of 30 and 20 of 20. The design's own bench alone: 25 of 30 (**missed at a release**) and 17 of 20 | mutants check, 0ee8d1d |
 | coverage of lines and branches at least 90 % | 100 % and 99.49 % (582 of 585), the same by the design's own bench | coverage check, 0ee8d1d |
 | no control output unknown after reset (four-state) | passes | reset_x, 0ee8d1d |
-| final netlist equal to the RTL | equivalence and the RTL register check pass | whole signoff run on route4 |
-| detailed routing within two hours and about 40 GB | **missed**: 12,253 s at 14 threads, 47.6 GB | route4, a896f2c |
+| final netlist equal to the RTL | equivalence (16,011 registers) and the RTL match pass; 7 of 51,164 compare points rest on random cycles | whole signoff run on route8 (201b2ce layout without the hold ECO) |
+| detailed routing within two hours and about 40 GB | time met: 5,253 s at 14 threads (route4: 12,253 s on a slower machine); memory **missed**: 47.8 GB peak, 1.7 GB of it in swap | route8, 201b2ce |
 | CI within 20 minutes | met: 11.7 minutes (704 s) at THREADS=6 on a machine shared with an 8-thread flow run; not measured at the default of every core on a clean machine | CI from a clean clone, d9e0dee |
 
 The cell ceiling and the die area are the specification's limits. Timing
