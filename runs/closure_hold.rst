@@ -63,3 +63,15 @@ What failed or was not checked
 No layout with these changes has been routed, so hold stands as route4's
 sign-off read it. The ECO's function round, and the fix for DRT-1231,
 have not run to the end.
+
+Routed layout
+-------------
+
+Run route8 (commit 201b2ce) has the APB clock mux's placement and the
+global-route stage's hold repair in two calls. Sign-off on its routed
+layout, through the final stage without the hold ECO, reads function-mode
+hold met at every corner (+3.0 ps at FF after the final stage's swap of
+three cells to RVT) and shift-mode hold at FF -2.7 ps on one endpoint,
+u_apb_bridge/req to u_regs/u_req_sync/stage1, with TT and SS met
+(route4: -48.9 ps on 112). The hold ECO's shift round was started on
+this layout (runs/route8_lanes3.rst).

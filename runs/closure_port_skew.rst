@@ -90,3 +90,13 @@ the beat registers now launch at the mean instead of behind their gate
 (runs/route6_lanes3.rst). These are placement-estimate figures at SS only. Sign-off judges the
 routed layout's extracted wires at SS, TT and FF, and no routed run of
 this tree exists. The margin to the limit is 5.9 ps.
+
+Routed layout
+-------------
+
+Sign-off on run route8's routed layout (commit 201b2ce, through the
+final stage without the hold ECO) reads port registers within 37.8,
+33.7 and 31.1 ps of the core mean at SS, TT and FF, 0 of 926 over
+44.5 ps, and clock-pin slew 39.6 ps at TT. The pending row is gone. The
+unpacker's distance registers, the setup cost noted above, meet setup
+on that layout.

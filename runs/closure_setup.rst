@@ -88,3 +88,19 @@ route7's global-route stage repaired it to +0.12 ps with no violating
 endpoint, on the global route's estimate (runs/route6_lanes3.rst,
 runs/route7_lanes3.rst). Route7 stopped after that at the placement
 check, so it has no routed figure either.
+
+Routed layout
+-------------
+
+Run route8 routed the same RTL and flow (commit 201b2ce). Sign-off on
+its layout, through the final stage without the hold ECO, reads
+-35.5 ps at SS on 2 of 34,171 endpoints, both in the budget unit's
+multiplier (u_budget/mul_a_q[11] to mul_hl_q[15], behind an OR4x1 of
+107 ps). The m_axis_tready paths pass with +160 ps at TT, so the class of
+route4's run is closed on a routed layout. The new misses read -19.6 ps
+on the global route's estimate after its legalization and -58.0 ps
+routed before the final stage's threshold swap, which brought 277
+endpoints down to these two but cannot size a gate. The hold ECO's
+function round now repairs setup with sizing and SLVT allowed before its
+hold repair (commit 2f71c15); it has no complete run
+(runs/route8_lanes3.rst).

@@ -54,3 +54,17 @@ What was not checked
 Slew is judged by sign-off on the extracted layout, and route6 has not
 been routed. The fix rests on the wire being a fraction of a micron long
 in place of 151 um; its slew has not been measured.
+
+Routed layout
+-------------
+
+Run route8 (commit 201b2ce) is the first routed layout with the gate
+move. Sign-off no longer reports the APB clock mux's select. It reports 9
+other pins at SS and TT and 14 at FF, up to 0.329 ns at SS and 0.343 ns
+at FF, all on the scan enable tree (wire27650/A and the SE pins of
+u_regs' config gates). That tree is built by one electrical repair on the
+placement estimate with function mode's case analysis lifted, with no
+slew margin, and the later repairs never see it switch. The global-route
+stage now builds it with a 20 % margin and repairs it again on the global
+route's estimate, and the hold ECO's shift round repairs slew on the
+extracted wires (commit 2f71c15). Neither has a routed run.
