@@ -390,6 +390,12 @@ module qrd_sequencer #(
   logic                      grant_load;
   logic                      grant_step;
   logic                      phase_granted;
+  logic                      step_possible;
+
+  // At five lanes the eight contexts turn over together, and drains and loads
+  // ahead of step reads leave lanes idle through each turnover; there a drain
+  // or a load takes the port only in a cycle without a step read to grant.
+  localparam bit STEPS_FIRST = LANES == 5;
 
   always_comb begin
     write_next    = done_valid[DELAY-2] && !done_job[DELAY-2].update;
@@ -415,9 +421,10 @@ module qrd_sequencer #(
       end
     end
 
+    step_possible = STEPS_FIRST && ready_found && hold_found && !phase_granted;
     grant_drain = !write_next && !drain_second && drain_found && !drain_busy &&
-                  !write_after && !set_busy_soon;
-    grant_load  = !write_next && !drain_second && !grant_drain && load_valid;
+                  !write_after && !set_busy_soon && !step_possible;
+    grant_load  = !write_next && !drain_second && !grant_drain && load_valid && !step_possible;
     grant_step  = !write_next && !drain_second && !grant_drain && !grant_load &&
                   ready_found && hold_found && !phase_granted;
   end
