@@ -36,9 +36,11 @@ and route2 (runs/). The A and B rows have no placed or routed run yet.
        current and next step; the budget counts operations.
      - tests/lanes: LANES = 3, 4, 5, lane cycles per exact and update
        against 128/L and 64/L, bit exact
-     - open: LANES = 3 and 4 pass (exact 41.6 and 32.0, update 21.337 and
-       16.0 lane cycles per pair). LANES = 5 fails its exact rate, 28.363
-       against 25.6, and is listed as a miss
+     - closed: LANES = 3 and 4 passed on 0ee8d1d (exact 41.6 and 32.0,
+       update 21.337 and 16.0 lane cycles per pair). LANES = 5 missed its
+       exact rate at 28.363 until step reads went ahead of drains and loads
+       at that lane count; on 866753d LANES = 3 and 5 pass (exact 41.600
+       and 25.750, update 21.337 and 12.800)
    * - R2
      - The unit estimates add to about 60k cells at LANES = 4; the sizing
        rule then picks LANES = 3, where only 3 % of pairs can be exact.

@@ -397,6 +397,10 @@ write-backs (one each per SRAM per step) and drains (two reads per SRAM).
 A write-back has priority. A read is granted only in a cycle in which no
 write to that SRAM is due, and never in the cycle right after the read of a
 phase step, whose second norm uses the inverse square root in that cycle.
+Among reads, drains and loads go ahead of step reads at LANES = 3 and 4. At
+LANES = 5 a step read goes first, because the eight contexts then turn over
+together and drains and loads ahead of step reads leave the lanes idle
+through each turnover (28.4 lane cycles per exact against 25.6).
 The rows of a step are read once and held in
 registers until the lanes have taken its last operation. The wrappers assert
 that no SRAM is read and written in the same cycle. Per exact each SRAM sees

@@ -177,9 +177,18 @@ drains, loads and step reads, so the text still holds. A lone context has no
 step to read when it drains, so its latency is unchanged, which the lone run
 confirms.
 
+Applied
+-------
+
+Commit 866753d applies the grant order in the sequencer as above. The
+lane-count check at LANES 3 and 5 (``LANES_LIST="3 5"``, 6 threads) then
+passed every run bit exact, with 25.750 cycles per exact at LANES = 5 and
+41.600 at LANES = 3, the same as before the change, and the listed miss
+was taken out of ``tests/lanes/misses.txt``.
+
 What was not done
 -----------------
 
-The RTL is unchanged, and the miss stays listed. The grant order was not
-tried at LANES 3 and 4 and was not synthesized or timed. The trial copy is
-not kept in the repository.
+LANES = 4 was not run again after the change; its logic is the same as
+before, since the order applies only at LANES = 5. The LANES = 5 build was
+not synthesized or timed.

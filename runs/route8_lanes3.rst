@@ -182,6 +182,20 @@ So the RTL and flow changes closed three of route4's four timing
 classes on a routed layout: the output stage's setup, function-mode
 hold, and port-register skew. The APB clock mux's slew is gone.
 
+Hold ECO on the routed layout (lost)
+------------------------------------
+
+The hold ECO with commit 2f71c15's scripts was started on route8's
+routed database at 14 threads (``make -C flow eco``). Its shift round
+repaired slew with 13 buffers on 15 nets of the scan enable tree and
+hold with 26 buffers on 25 endpoints, and the locked legalization passed.
+Its detailed routing then ran a first pass of 17 min 26 s over the whole
+die, ending with 4,305 violations and a peak of 47.8 GB, and was in its
+second pass, with 8 GB in the swap file, when the machine was replaced.
+The build folder was lost with it, so the ECO's result and the function
+round were never read, and route8's figures above stay those without
+the ECO.
+
 What remains and its fixes
 --------------------------
 
