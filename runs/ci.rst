@@ -1,0 +1,82 @@
+CI run time
+===========
+
+``make ci`` runs the model's checks, the case-file check, ``signoff run
+--only lock,design,bench``, coverage, the mutants, the stall-gate check,
+the four-state reset simulation, the lane-count check, the size check's
+self-test, the flow through global placement with the floorplan check and
+the SLVT and gated-flop shares, and ``signoff run --early`` on the global
+placement database.
+
+CI's placement
+--------------
+
+CI's placement is the place stage's own script cut after global
+placement, with its second pass run without the timing-driven and
+routability-driven modes (``CI_PLACE_MODES`` in flow/Makefile, empty). It
+is written as ``3_1_ci_place.odb``, apart from the place stage's own
+``3_1_global_place.odb``. This placement only has to hold the design to
+the floorplan and scan targets and give ``signoff run --early`` its placed
+taps. With both modes, global placement took 39.0 minutes at 4 threads in
+the CI run of commit 55c5819, and without them it took 101 s at one
+thread in the run below. Both modes, electrical and timing repair,
+legalization and the placement reports stay in the full flow.
+
+Threads
+-------
+
+``THREADS`` is the budget of the whole CI run, every core unless given. A
+quarter of it, at least one thread, goes to the flow steps, which run in
+the background beside the simulation steps because they share no files
+with them. The rest goes to the simulation steps, and the ``signoff``
+steps take their ``-j`` from it. The lane-count check builds its three
+lane counts side by side, and the stall-gate check builds the design and
+its two broken copies side by side, with the compiler jobs split between
+the builds. CI prints each step's time, and the flow step's log in
+build/ci/flow gives each stage's time.
+
+Measured
+--------
+
+From a clean clone of commit d9e0dee with an empty HOME, at THREADS=6
+(one thread for the flow, five for the simulations) while an 8-thread
+flow run shared the 15-core machine, CI passed all 11 steps in 11.7
+minutes (704 s). The flow steps set that time, and the simulation steps
+beside them took 617 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - model, cases
+     - 12 s
+   * - bench
+     - 31 s
+   * - coverage
+     - 38 s
+   * - mutants
+     - 235 s
+   * - stall_gate (three Verilator builds side by side)
+     - 121 s
+   * - reset_x, size_self_test
+     - 9 s
+   * - lanes (three Verilator builds side by side)
+     - 171 s
+   * - flow: synthesis
+     - 245 s
+   * - flow: floorplan, scan swap, power grid
+     - 98 s
+   * - flow: global placement
+     - 101 s
+   * - flow: floorplan and shares checks
+     - 9 s
+   * - early
+     - 251 s
+
+These step times come from that 6-thread run alone. The default on a
+clean 15-core machine (three threads for the flow, twelve for the
+simulations) has not been measured. Before these changes, CI from a clean
+clone of commit 63818c3 at THREADS=4, also beside an 8-thread flow run,
+passed in 60 minutes, nearly all of it in synthesis and global placement
+(3,368 s).
