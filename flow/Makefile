@@ -325,7 +325,12 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 FINAL_RESULTS ?= $(RESULTS)
 HANDOFF := $(ROOT)/build/handoff
 HANDOFF_STAMPS := $(HANDOFF)/stamps
-HANDOFF_LAYOUT ?= the flow's own final database, not signed off
+# The name is quoted into the shell by the stamps, so it must hold no single quote; make signoff's
+# default failed on one at its first run (route9).
+HANDOFF_LAYOUT ?= the final database of the same build, not signed off
+ifneq ($(findstring ',$(HANDOFF_LAYOUT)),)
+  $(error HANDOFF_LAYOUT must not contain a single quote)
+endif
 export FINAL_RESULTS
 export HANDOFF_DIR := $(HANDOFF)
 

@@ -38,7 +38,45 @@ build/ci/flow gives each stage's time.
 Measured
 --------
 
-From a clean clone of commit d9e0dee with an empty HOME, at THREADS=6
+From a clean clone of commit 2c32f60 with an empty HOME, at THREADS=12
+(three threads for the flow, nine for the simulations) while the full
+flow's global-route stage, mostly on one thread, shared the 15-core
+machine, CI passed all 11 steps in 12.9 minutes (774 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - model, cases
+     - 18 s
+   * - bench
+     - 55 s
+   * - coverage
+     - 59 s
+   * - mutants
+     - 231 s
+   * - stall_gate (three Verilator builds side by side)
+     - 127 s
+   * - reset_x, size_self_test
+     - 8 s
+   * - lanes (three Verilator builds side by side)
+     - 198 s
+   * - flow, waited for after the simulation steps: synthesis 330 s,
+       floorplan, scan swap and power grid 108 s, global placement 114 s,
+       then the checks and ``signoff run --early``
+     - 78 s after the lane check
+   * - total
+     - 774 s
+
+The simulation steps set that time; the flow in the background ran
+beside them and ended 78 s after the last of them. Slightly slower than
+the 6-thread run below (704 s), because the simulation steps shared the
+machine with a running global route here. A clean 15-core machine with
+nothing else running has not been measured.
+
+
+Earlier, from a clean clone of commit d9e0dee with an empty HOME, at THREADS=6
 (one thread for the flow, five for the simulations) while an 8-thread
 flow run shared the 15-core machine, CI passed all 11 steps in 11.7
 minutes (704 s). The flow steps set that time, and the simulation steps
@@ -74,9 +112,7 @@ beside them took 617 s:
    * - early
      - 251 s
 
-These step times come from that 6-thread run alone. The default on a
-clean 15-core machine (three threads for the flow, twelve for the
-simulations) has not been measured. Before these changes, CI from a clean
+Before these changes, CI from a clean
 clone of commit 63818c3 at THREADS=4, also beside an 8-thread flow run,
 passed in 60 minutes, nearly all of it in synthesis and global placement
 (3,368 s).
