@@ -71,7 +71,7 @@ export FLOW_HOME PLATFORM_DIR NUM_THREADS RESULTS REPORTS LOGS DIE_AREA CORE_ARE
 
 SCRIPT_LIB := scripts/setup.tcl scripts/checks.tcl
 
-.PHONY: route-memory-trial image-final all cts grt route eco final gds final-checks floorplan-final shares-final size bus clocks image shares synth synth-timing floorplan place ci-flow check-floorplan early clean FORCE
+.PHONY: route-memory-trial image-final all cts grt route eco eco-shift final gds final-checks floorplan-final shares-final size bus clocks image shares synth synth-timing floorplan place ci-flow check-floorplan early clean FORCE
 all: gds
 
 synth: $(RESULTS)/1_synth.v $(REPORTS)/cells_by_unit.txt
@@ -81,6 +81,7 @@ cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 eco: $(RESULTS)/5_3_eco.odb
+eco-shift: $(RESULTS)/5_3_eco_shift.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
@@ -277,10 +278,12 @@ ECO_INPUTS := $(RESULTS)/5_route.odb scripts/eco_hold.tcl scripts/extract.tcl co
 $(STAMPS)/eco.hash: FORCE $(ECO_INPUTS)
 	$(call stamp,$(ECO_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_THREADS))
 
-$(RESULTS)/5_3_eco.odb: $(STAMPS)/eco.hash
+$(RESULTS)/5_3_eco_shift.odb: $(STAMPS)/eco.hash
 	ECO_MODE=shift ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=5_3_eco_shift NUM_THREADS=$(ROUTE_THREADS) $(TIME) -o $(LOGS)/5_3_eco_shift.time \
 		openroad -exit -no_init -threads $(ROUTE_THREADS) scripts/eco_hold.tcl > $(LOGS)/5_3_eco_shift.log 2>&1 || { tail -20 $(LOGS)/5_3_eco_shift.log; exit 1; }
 	cat $(REPORTS)/eco_shift.txt
+
+$(RESULTS)/5_3_eco.odb: $(RESULTS)/5_3_eco_shift.odb
 	ECO_MODE=func ECO_IN=$(RESULTS)/5_3_eco_shift.odb ECO_OUT=5_3_eco NUM_THREADS=$(ROUTE_THREADS) $(TIME) -o $(LOGS)/5_3_eco_func.time \
 		openroad -exit -no_init -threads $(ROUTE_THREADS) scripts/eco_hold.tcl > $(LOGS)/5_3_eco_func.log 2>&1 || { tail -20 $(LOGS)/5_3_eco_func.log; exit 1; }
 	cat $(REPORTS)/eco_func.txt
