@@ -5,16 +5,16 @@ dojran_qrd,bench_mfact_per_s,52.52
 dojran_qrd,bench_ready_mfact_per_s,52.37
 dojran_qrd,bench_steady_delay_0,1
 dojran_qrd,bench_steady_delay_1,1
-dojran_qrd,cell_area_um2,18679.2
+dojran_qrd,cell_area_um2,19154.3
 dojran_qrd,core_area_um2,53474.8
 dojran_qrd,die_area_um2,55521.6
-dojran_qrd,excepted_endpoints,3030
+dojran_qrd,excepted_endpoints,3042
 dojran_qrd,exceptions,16
-dojran_qrd,hold_slack_ns,-0.04894
+dojran_qrd,hold_slack_ns,0.002126
 dojran_qrd,max_delays_ns,15.889
 dojran_qrd,period_ns,0.889
-dojran_qrd,power_mw,77.1297
-dojran_qrd,setup_slack_ns,-0.017307
-dojran_qrd,synth_cells,122358
-dojran_qrd,timed_endpoints,69724
-dojran_qrd,wire_length_um,1.15474e+06
+dojran_qrd,power_mw,80.437
+dojran_qrd,setup_slack_ns,0.01014
+dojran_qrd,synth_cells,123411
+dojran_qrd,timed_endpoints,69750
+dojran_qrd,wire_length_um,1.22309e+06
