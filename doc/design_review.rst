@@ -14,7 +14,9 @@ results are from `signoff run --only lock,design,bench` on commit 04aa52d
 (all 12 runs pass) and, for the A and B rows, on commit 0ee8d1d (all 12
 pass), the lane figures from tests/lanes/run_lanes.sh on the same commits,
 placement from run place4 and the clock trees and routing from runs route1
-and route2 (runs/). The A and B rows have no placed or routed run yet.
+and route2 (runs/). Rows closed on run route9 (commit 866753d) read its
+whole sign-off run; the earlier history of each row is in the closure
+records of runs/.
 
 .. list-table::
    :header-rows: 1
@@ -113,26 +115,10 @@ and route2 (runs/). The A and B rows have no placed or routed run yet.
        stall locally.
      - stall latency in the bench's random-ready run; placed timing of the
        stall and enable paths (runs/)
-     - open: the stall latency passes in bench run ready; after the clock
-       tree (run route1) the clock-gating checks of the output packer's
-       and unpacker's gates miss by up to 57 ps at SS, since each gate's
-       clock pin is reached a gate and a local tree ahead of the flops
-       that compute its enable; in route2's sign-off the enable of the
-       bus stage's data gate, from fft_in_valid, is among the 62 failing
-       setup endpoints at SS; in route2e's, after the setup ECO, the worst
-       of the 6 failing endpoints is the output packer's out-gate enable,
-       from m_axis_tready (-46.0 ps), and in route3's it is the only one
-       left (-75.2 ps). Commit b128fee takes m_axis_tready out of that
-       enable (runs/route4_lanes3.rst), and sign-off's timing run on
-       route4 reads -17.3 ps at SS on 36 of the output register's data
-       inputs, from m_axis_tready through its port buffer and the tree
-       that fans the hold select out to 130 flops. Commit ab5fbaf takes
-       m_axis_tready to 11 flops, and route6's tree stage reads +94.4 ps
-       from it on the placement estimate. The output packer's control gate
-       enable, which read_grant from the output buffer reaches, was the
-       worst setup endpoint before that stage's repair (-265.9 ps) and
-       still reads -31.9 ps after it (runs/route6_lanes3.rst); no routed
-       run
+     - closed: on run route9's routed layout (commit 866753d) sign-off's
+       setup at SS passes on every endpoint in both modes, the clock
+       gates' enable checks among them (+10.1 ps worst); the stall
+       latency passes in bench run ready
    * - R10
      - The cells limit of 102,000 lets a synthesized netlist of 153,000
        logic cells pass.
@@ -165,28 +151,9 @@ and route2 (runs/). The A and B rows have no placed or routed run yet.
        in the pin channels.
      - FF hold after clock tree synthesis with the hold-buffer count
        (runs/)
-     - open: in run route1 (runs/route1_lanes3.rst) the SRAM clock pins
-       hang on the ungated trunk at the clock gates' level (latency 336 to
-       432 ps at SS against 378 to 505 ps for the flops, placement
-       estimate), and hold repair at SS and FF put 338 of its
-       7,387 buffers ahead of SRAM inputs; sign-off on the routed layout
-       read -6.9 ps at FF on 16 endpoints, all write data of the output
-       buffer's SRAMs. In route2, built without the synthesis buffers,
-       3,044 of 10,207 hold buffers from the tree stage stand ahead of
-       SRAM inputs, and the working buffer's write data lost setup to
-       them (runs/route2_lanes3.rst); sign-off on route2 reads -4.5 ps
-       at FF on 3 endpoints, none of them at an SRAM (u_sequencer's
-       pair_chunk and a held row). In route3, with the synthesis buffers
-       kept, 175 of the 3,459 tree-stage hold buffers stand ahead of SRAM
-       inputs (runs/route3_lanes3.rst), and sign-off on route3 met hold
-       in both modes at SS, TT and FF (+0.09 ps worst at FF); route4 had
-       344 of 3,834 ahead of SRAM inputs, and its timing run reads -4.4 ps
-       of hold at FF in function on 39 endpoints (the coefficient unit's
-       carry operands and the output register's hold loop). Route6's
-       second tree hung the SRAMs on nets of ungated flops, 35 ps after
-       the flops' mean, and met 2,823 hold misses down to -131 ps, mostly
-       at SRAM inputs; with the SRAMs back on gate-level nets they read
-       326.4 ps against the flops' 412.5 ps (runs/route6_lanes3.rst)
+     - closed: on run route9's routed layout (commit 866753d) sign-off's
+       hold passes at every corner in both modes (+2.1 ps at FF), the
+       SRAM inputs included
    * - R13
      - The threshold took 100 to 200 cycles after a sub-interval, so 4 to
        22 pairs were decided with a timing-dependent threshold.
@@ -291,10 +258,9 @@ and route2 (runs/). The A and B rows have no placed or routed run yet.
        mean (B1, B2).
      - synthesized netlist (8 pointer flops, each with its own driver to
        its selects); setup at SS on a routed run
-     - open: synthesis of 0ee8d1d keeps the 8 copies, and its netlist,
-       timed at SS with ideal clocks and no wires, reads +299.1 ps from
-       the entries to m_axis_tdata (+407.7 ps on 3efa857) and +266.5 ps
-       from m_axis_tready (+232.3 ps); no placed or routed run of this RTL
+     - closed: on run route9's routed layout (commit 866753d) sign-off's
+       setup passes at every corner (+10.1 ps at SS), the paths from the
+       entries to m_axis_tdata and from m_axis_tready included
    * - A6
      - m_axis_tready was said to reach three flops, while the stall's
        copies of the output ready were not counted. If the output slot were
@@ -372,8 +338,9 @@ and route2 (runs/). The A and B rows have no placed or routed run yet.
        port register, and the early check does not report their arrivals.
      - cone query on the synthesized netlist; sign-off's port-skew check
        (clocks) on a routed run
-     - open: the query passes on 0ee8d1d's synthesized netlist; the flow's
-       own check and a routed run are missing
+     - closed: on run route9 (commit 866753d) the flow's own clocks
+       check and sign-off's port-skew items both take 926 core port
+       registers and pass
    * - B2
      - Ungated branches were taken to arrive at the core mean, but the mean
        is over 16,000 flops, 94 % of them gated, and OCV, corner drift,
@@ -386,11 +353,9 @@ and route2 (runs/). The A and B rows have no placed or routed run yet.
        from the synchronizer ahead of the reset tree.
      - sign-off's clocks check (port skew) at SS, TT and FF on a routed
        run
-     - open: on run route6's tree (placement estimate, SS) the 926 port
-       registers lie within 38.5 ps of the mean against 44.4 ps, once the
-       tree stage groups the far ungated flops by 16 and hangs the SRAMs
-       on gate-level nets (commit 8766433; runs/closure_port_skew.rst); no
-       routed run
+     - closed: on run route9's routed layout (commit 866753d) sign-off
+       reads the 926 port registers within 30.9, 27.0 and 25.0 ps of the
+       core mean at SS, TT and FF against 44.5 ps
    * - B3
      - A load-enable multiplexer on the s_axis beat registers moves
        s_axis_tvalid from one gate enable to 130 selects, the structure
@@ -446,11 +411,9 @@ and route2 (runs/). The A and B rows have no placed or routed run yet.
        bus flops and the synchronizers, and keep ungated flops together in
        a chain.
      - sign-off's clocks check on a routed run; the scan shift simulation
-     - open: the stitcher takes each chain's first and last flop among
-       the free-running core flops other than the bus stage's (commits
-       9b14a63 and b24916e); on route6 the heads are the lanes' stall
-       copies and the tails the output queue's entries, all within the
-       limit on the tree's estimate; no routed run
+     - closed: on run route9's routed layout (commit 866753d) sign-off's
+       setup and hold pass in both modes, scan_out included, and the
+       shift simulation of the final netlist passes all 16 chains
    * - B8
      - The gated share after the change was estimated by hand, and a gate
        inserted by synthesis would undo the change.
@@ -461,8 +424,8 @@ and route2 (runs/). The A and B rows have no placed or routed run yet.
        RTL's.
      - gated-flop count on the synthesized netlist; the shares check on
        the final database
-     - open for the final database; met on the synthesized netlist of
-       0ee8d1d
+     - closed: 93.78 % (15,015 of 16,011) on run route9's final database
+       (commit 866753d), against 85 %
    * - B9
      - The bus flops and the other port registers now clock in every cycle,
        about 1.4 to 2.7 mW more by estimate, and the bus flops sit in the
@@ -472,4 +435,6 @@ and route2 (runs/). The A and B rows have no placed or routed run yet.
        The power and IR drop figures are to be read with the workload's
        activity on these flops, and the bus flops spread along the band.
      - sign-off's power and IR checks on a routed run
-     - open: no routed run of 0ee8d1d
+     - closed: run route9 (commit 866753d) is the first routed run of
+       this RTL; the bus check passes (513 of 513 through one flop) and
+       sign-off's setup, hold and port-skew items pass

@@ -8,22 +8,33 @@ output AXI4-Stream, and a 512-bit bus that passes through one flop stage.
 These notes are for the team that places it in a chip. They give what the
 top must provide and what the views do and do not model.
 
-The block is **not signed off**. Every figure here comes from run route4
-(commit a896f2c, second build), whose whole sign-off run ended SIGNOFF
-OPEN, or from ``make handoff`` and ``make check-views`` run on route4's
-final database at commit df73f0e (below, "the hand-off run"). Figures
-from elsewhere name their run.
+The block is **not signed off**. The figures here come from run route9,
+the layout that ``make`` built from a clean clone of commit 866753d. Its
+final stage read the routed database directly, so route9 has no hold ECO.
+Its views were built by ``make handoff`` at commit 6213432, which has the
+same layout inputs and changes the flow only in the default header of the
+views. They were checked by ``make check-views`` at commit 3e74fc5, which
+changes only the check's list of misses. Figures from another run name
+that run. The whole sign-off run on route9's layout ended SIGNOFF FAIL
+with 25 checks passing, setup and hold met in both modes at every corner,
+and slew open on 4 pins (below).
 
 Views
 -----
 
 ``make handoff`` builds every view from the final database into
 build/handoff. FINAL_RESULTS points it at another build's database, and
-content stamps decide what is built again. From an empty folder it took
-9 min 55 s at 4 threads on a loaded machine (commit 6d2d7c8): 18 s for
-the abstract, 76 s for extraction and about 3 min for each corner's
-session. The hand-off run built the three corner sessions again in
-8 min 56 s, and the SS and FF views came out the same to the byte.
+content stamps decide what is built again. HANDOFF_LAYOUT names the layout
+in the headers of the views and must not contain a single quote. At
+866753d the default name held one, and the step stopped at its first run.
+Route9's views carry the default of 6213432, "the final database of the
+same build, not signed off", and so do not name route9.
+
+On route9 the steps ran at 4 threads while a sign-off run shared the
+machine. The abstract took 20.5 s and extraction 78.1 s. The SS and FF
+sessions took 121.3 s and 116.9 s, and the TT session, which writes only
+the insertion figures, took 93.7 s. Together that is 7 min 11 s, and each
+corner session peaked at about 2.5 GB.
 
 .. list-table::
    :header-rows: 1
@@ -51,18 +62,20 @@ session. The hand-off run built the three corner sessions again in
      - dojran_qrd_func.sdc, dojran_qrd_shift.sdc
      - the modes' SDCs as sign-off reads them
 
-Sign-off compares the committed views with the built ones ([[rebuilt]]),
-and ``signoff run --only rebuilt`` passed 3 of 3 on the hand-off run.
-Nothing else is committed.
+Nothing else is committed. The views under views/ are route9's. Sign-off
+compares the committed views with the built ones ([[rebuilt]]). Route9's
+whole run started before its views were built and so found none to
+compare, and no run has compared the committed ones since.
 
 Outline and pins
 ----------------
 
 The outline is 279.396 x 198.720 um with its long edges north and south.
-The block is placed R0, since its supply straps alternate VSS and VDD
+The block is placed R0, because its supply straps alternate VSS and VDD
 from the west (below) and a mirrored copy would swap them against the
 top's straps. Signal pins lie on M4 to M7, each one shape at the die
 edge: 0.024 x 0.084 um on M4 and M5, 0.032 x 0.069 um on M6 and M7.
+Route9's LEF:
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +88,8 @@ edge: 0.024 x 0.084 um on M4 and M5, 0.032 x 0.069 um on M6 and M7.
    * - north
      - s_axis_tdata, s_axis_tvalid, s_axis_tlast, s_axis_tuser, s_axis_tready
      - 132
-     - M5 78, M7 54
-     - x 36.9 to 68.7
+     - M5 62, M7 70
+     - x 37.2 to 69.1
    * - north
      - apb_paddr, apb_psel, apb_pwrite, apb_pwdata, apb_prdata, apb_pready, apb_pslverr
      - 80
@@ -110,13 +123,27 @@ edge: 0.024 x 0.084 um on M4 and M5, 0.032 x 0.069 um on M6 and M7.
    * - west
      - fft_in_data, fft_in_valid
      - 513
-     - M4 244, M6 269
-     - y 84.4 to 101.5
+     - M4 305, M6 208
+     - y 84.4 to 114.3
    * - east
      - fft_out_data, fft_out_valid
      - 513
-     - M4 313, M6 200
-     - y 84.4 to 99.4
+     - M4 306, M6 207
+     - y 84.4 to 114.3
+
+Note that pins have moved since route4's committed LEF, although every
+port group keeps its edge. Of the 1,409 signal pins, 1,232 have a new
+shape:
+
+- every s_axis pin, and the group now spans x = 37.2 to 69.1 um
+  (route4: 36.9 to 68.7 um),
+- 1,025 of the 1,026 bus pins, and both bus groups now span y = 84.4 to
+  114.3 um (route4: 84.4 to 101.5 um west, 84.4 to 99.4 um east),
+- 75 of the 80 APB pins, which swapped among the same 80 positions.
+
+The pins of clk, pclk, the resets, scan, m_axis and apb_penable are where
+they were, and so are the supply pins. A top floorplanned on route4's LEF
+must take the new positions.
 
 The LEF obstructs every layer from M1 to M9 over the whole outline, so the
 top routes nothing across the block and reaches each pin from outside its
@@ -126,39 +153,40 @@ Power grid
 ----------
 
 The block's grid has M1 and M2 rails, M5 and M6 straps, M7 straps under
-the M9 straps, an M8 mesh (1.6 um straps at a 21.6 um pitch, each over an
-M6 strap of its own net) and M9 straps, which are the block's supply
-pins. The M9 pins run north to south from y = 2.151 to 196.569 um, 1.6 um
-wide, 13 for each net at a 21.6 um pitch:
+the M9 straps, an M8 mesh (1.6 um straps at a 21.6 um pitch for each net)
+and M9 straps, which are the block's supply pins. In route9's LEF the M9
+pins run north to south from y = 2.151 to 196.569 um, 1.6 um wide, 13 for
+each net at a 21.6 um pitch:
 
 - VSS at x = 5.36 + 21.6 k um (to 264.56),
 - VDD at x = 8.56 + 21.6 k um (to 267.76), for k = 0 to 12.
 
-The top must give M9 straps of the same width over each of these 26 pins,
-on the same x positions, so the block is placed on the top's strap grid.
-M8 is obstructed inside the block, and the top's M8 mesh stops at the
-outline. Note that the pins stop 2.151 um short of the north and south
-edges while the LEF obstructs M9 up to them, so a strap that joins a pin
-from outside crosses that strip. Either the top allows it, or the grid
-stage extends the M9 straps to the outline; we have not tried the latter.
+These are the same as route4's. The top must give M9 straps of the same
+width over each of these 26 pins, on the same x positions, so the block
+is placed on the top's strap grid. M8 is obstructed inside the block, and
+the top's M8 mesh stops at the outline. Note that the pins stop 2.151 um
+short of the north and south edges while the LEF obstructs M9 up to them,
+so a strap that joins a pin from outside crosses that strip. Either the
+top allows it, or the grid stage extends the M9 straps to the outline. We
+have not tried the latter.
 
-Sign-off's static drop on route4 was 2.19 % on VDD and 2.50 % on VSS at
-77.1 mW (the bench workload, 2.5 mW assumed for each SRAM), against the
-specification's 3 %. That run fed each net along the whole of its M9 pins,
-so the figures are the block's own share. The top's grid must hold the M9
-pins within the rest: 0.81 % of the supply on VDD and 0.50 % on VSS.
-That calls for feed points along the straps (bumps or pad vias), as
-sign-off assumed them; a feed from the straps' ends alone has not been
-analysed.
+Sign-off's static drop on route9 was 1.40 % on VDD and 1.47 % on VSS at
+80.4 mW (the bench workload, with the SRAMs' power as stated), so the
+top's grid may take up to 1.60 % on VDD and 1.53 % on VSS. The specification allows 3 % of the supply. Sign-off takes
+each net as ideally supplied over its 13 M9 pin shapes, so its figures
+are the block's own share, and the top's grid must hold the M9 pins
+within the rest. That calls for feed points along the straps (bumps or
+pad vias), as sign-off assumes them. A feed from the straps' ends alone
+has not been analysed.
 
 Clocks
 ------
 
 The tree is built inside the block from the clk and pclk pins. In
-function mode core_clk reaches 15,910 flops and the 8 SRAMs, and apb_clk
+function mode core_clk reaches 15,919 flops and the 8 SRAMs, and apb_clk
 the 92 flops of the APB domain through the APB clock mux. Insertion delay
-from the pin to each clock pin, rising edge, without the SDC's derates
-(hand-off run):
+on route9 from the pin to each clock pin, rising edge, without the SDC's
+derates:
 
 .. list-table::
    :header-rows: 1
@@ -168,26 +196,26 @@ from the pin to each clock pin, rising edge, without the SDC's derates
      - core_clk SRAMs, min / mean / max (ps)
      - apb_clk flops, min / mean / max (ps)
    * - SS
-     - 360.4 / 409.5 / 483.5
-     - 313.3 / 353.5 / 392.4
-     - 185.6 / 248.8 / 263.8
+     - 308.1 / 362.5 / 444.6
+     - 264.0 / 321.1 / 370.7
+     - 103.1 / 157.3 / 166.2
    * - TT
-     - 273.9 / 312.8 / 382.7
-     - 252.3 / 276.6 / 305.0
-     - 134.8 / 182.6 / 207.8
+     - 234.7 / 274.9 / 333.1
+     - 202.3 / 248.1 / 285.9
+     - 76.5 / 116.2 / 123.1
    * - FF
-     - 224.1 / 258.0 / 326.5
-     - 216.9 / 232.8 / 256.0
-     - 107.0 / 146.3 / 176.7
+     - 192.5 / 224.6 / 270.5
+     - 167.0 / 206.3 / 237.6
+     - 61.4 / 93.1 / 99.0
 
 The timing views give the earliest and latest arrival over these pins as
-min_clock_tree_path and max_clock_tree_path: on clk 303.1 and 483.5 ps at
-SS and 210.8 and 326.5 ps at FF, the earliest at an SRAM;
-on pclk 178.9 and 263.9 ps at SS and 103.7 and 176.7 ps at FF. The
-table takes the latest arrival at each pin, so its minima lie up to
-10.3 ps above the views'. The clk pin presents 10.2 fF. A top that
-balances its own flops to the block's mean insertion sees the port
-budgets below as its own path delay.
+min_clock_tree_path and max_clock_tree_path. On clk they are 255.5 and
+444.6 ps at SS and 162.1 and 270.5 ps at FF, and on pclk 95.7 and
+166.2 ps at SS and 58.2 and 99.0 ps at FF. The maxima equal the table's.
+The table takes the latest arrival at each pin, so its minima lie 3.2 to
+8.5 ps above the views'. In the SS view the clk pin presents 12.5 fF and
+the pclk pin 4.8 fF. A top that balances its own flops to the block's
+mean insertion sees the port budgets below as its own path delay.
 
 Port budgets
 ------------
@@ -250,26 +278,29 @@ apb_pready) are held low while that domain is in reset.
   reset, or in flight when it asserts, completes with apb_pslverr = 1 and
   apb_prdata = 0 and changes nothing.
 - APB reset alone. The bridge returns to idle and apb_pready stays low.
-  An access in flight is abandoned on the APB side; if its request had
+  An access in flight is abandoned on the APB side. If its request had
   already crossed, the core still completes that one register access, so
   a write may or may not take effect. The core and the data path run on.
 
 Scan
 ----
 
-Scan is full scan in 16 chains of 999 or 1,000 flops (15,992 scan flops
-in route4, all on the rising edge). Chain i runs from scan_in[i] (north)
-to scan_out[i] (south). The reset synchronizers are in no chain.
+Scan is full scan in 16 chains of 1,000 or 1,001 flops (16,001 scan flops
+in route9, all on the rising edge). Chain i runs from scan_in[i] (north)
+to scan_out[i] (south). The 10 synchronizer flops are in no chain. These
+are the two stages of each reset synchronizer and of the request,
+acknowledge and core-alive synchronizers between the APB and core
+domains.
 
 Shift runs at 10 ns (100 MHz) on clk with scan_mode = 1 and scan_en = 1.
 The APB clock mux then puts the APB flops on clk and every clock gate is
 forced open. The tester must hold rst_n and presetn high, since in shift
 the synchronizers pass their ports straight through. The shift SDC
-constrains this mode; capture has no constraints of its own yet.
+constrains this mode. Capture has no constraints of its own yet.
 
 The scan flop (SDFHx1) has only a QN output, so each stage inverts. A
-chain of 1,000 flops gives back what went in, and a chain of 999 its
-complement. In route4 that is:
+chain of even length gives back what went in, and a chain of odd length
+its complement. In route9 that is:
 
 .. list-table::
    :header-rows: 1
@@ -277,52 +308,53 @@ complement. In route4 that is:
    * - chains
      - flops
      - scan_out against scan_in
-   * - 0, 2, 5, 10, 11, 12, 13, 14
-     - 999
-     - inverted
-   * - 1, 3, 4, 6, 7, 8, 9, 15
+   * - 0 to 5, 7 to 15
      - 1,000
      - true
+   * - 6
+     - 1,001
+     - inverted
 
 A chain's latency is its flop count in shift cycles. The shift simulation
-of route4's final netlist (tests/scan_shift) passed all 16 chains on these
-lengths and polarities. The chains are stitched by placement, so a new
-layout brings new lengths, and this table holds for route4 only.
+of route9's final netlist (tests/scan_shift) passed all 16 chains on these
+lengths and polarities (1,201 bits shifted), and its self-test failed on
+a netlist with chain 5 broken, as it must. The chains are stitched by
+placement, so a new layout brings new lengths, and this table holds for
+route9 only.
 
 Pass-through bus
 ----------------
 
 fft_in_data and fft_in_valid reach fft_out_data and fft_out_valid one
-core_clk cycle later, each bit through exactly one flop (route4's own bus
-check: 513 of 513). The data flops load only while fft_in_valid is high,
-so fft_out_data holds its last word otherwise, and fft_out_valid clears
-on the core reset. The 513 flops are placed in the mid-height band, their
-origins at x = 209.4 to 274.3 um, by the east pins, so the fft_in wires
-cross most of the width. The fft_in pins present up to 40 fF for that
-reason.
+core_clk cycle later, each bit through exactly one flop (route9's bus
+check: 513 of 513, and its self-test caught two swapped bits). Since
+commit 0ee8d1d the data flops are on the free-running clock and load on
+every cycle, so fft_out_data follows fft_in_data one cycle later whether
+or not the word is valid. Only fft_out_valid marks a word, and it clears
+on the core reset. The data flops have no reset.
 
-The RTL from commit 0ee8d1d changes both: the data flops are on the
-free-running clock and load on every cycle, so fft_out_data follows
-fft_in_data one cycle later whether or not it is valid, and only
-fft_out_valid marks a word. The flow places the bus stage in a 16 um wide
-region at mid-width (run route6), so the bus runs half the width in and
-half out. No views of that layout exist yet.
+The flow places the bus stage in a 16 um wide region at mid-width, x =
+131.7 to 147.7 um and y = 84.4 to 114.4 um, level with the bus pins, so
+the bus runs about half the width in and half out. In route9 the 513
+flops have their origins at x = 131.8 to 143.5 um. The port wires are
+still long. In the SS view the fft_in pins present up to 42.0 fF and the
+fft_out pins 12.7 to 45.6 fF.
 
 Timing views
 ------------
 
 Each view is written in a session with only its corner's libraries, from
-the function-mode SDC with two changes: the clock ports have no driving
+the function-mode SDC with two changes. The clock ports have no driving
 cell, which write_timing_model would count into every arc, and the
 outputs have no load. write_timing_model sets port loads aside itself,
-but only after OpenSTA has reduced the port nets with them, so the SDC's
-5 fF stayed in every clock-to-output arc and the top's load came on top
-(2 to 8 ps too late at SS in a first trial). Setup and hold arcs are
-scalars relative to the edge at the clk or pclk pin; the clock-to-output
-arcs are tables over the load.
+but only after OpenSTA has reduced the port nets with them, so in a first
+trial on route4 the SDC's 5 fF stayed in every clock-to-output arc and the
+top's load came on top (2 to 8 ps too late at SS). Setup and hold arcs
+are scalars relative to the edge at the clk or pclk pin, and the
+clock-to-output arcs are tables over the load.
 
-Sampled arcs, the larger of the rising and falling input or output
-(hand-off run):
+Sampled arcs of route9's views, the larger of the rising and falling input
+or output:
 
 .. list-table::
    :header-rows: 1
@@ -333,51 +365,93 @@ Sampled arcs, the larger of the rising and falling input or output
      - FF (ps)
    * - s_axis_tdata[0]
      - setup / hold
-     - -198.5 / 249.5
-     - -146.7 / 174.7
+     - -182.6 / 226.4
+     - -137.0 / 161.8
    * - m_axis_tready
      - setup / hold
-     - -33.8 / 294.3
-     - 4.2 / 202.6
+     - -38.5 / 206.1
+     - -44.5 / 138.0
    * - fft_in_data[0]
      - setup / hold
-     - -167.3 / 229.6
-     - -104.4 / 130.3
+     - -203.9 / 244.1
+     - -122.1 / 145.2
    * - apb_pwdata[31]
      - setup / hold
-     - 92.1 / -41.6
-     - 29.7 / -5.5
+     - 24.4 / 19.4
+     - -1.7 / 25.2
    * - s_axis_tready
      - clock to output at 5 fF
-     - 752.0
-     - 491.7
+     - 692.6
+     - 412.8
    * - m_axis_tvalid
      - clock to output at 5 fF
-     - 835.5
-     - 577.9
+     - 757.0
+     - 447.9
    * - fft_out_data[0]
      - clock to output at 5 fF
-     - 487.7
-     - 291.8
+     - 560.0
+     - 340.8
    * - apb_prdata[0]
      - clock to output at 5 fF
-     - 375.2
-     - 210.9
+     - 305.4
+     - 172.6
 
-The hold arcs are large and the setup arcs negative because the block's
-registers see the clock edge 300 to 480 ps after the pin at SS.
+The core_clk hold arcs are large and its setup arcs negative because the
+block's flops see the clock edge 308 to 445 ps after the pin at SS.
 
 ``make -C flow check-views`` compares each view with OpenSTA timing of the
 whole layout at its corner (the same SDC and SPEF, no derates, 5 fF on
-the outputs): setup and hold of 17 inputs, clock-to-output of 15 outputs
-and the insertion of both clocks, within 1 % or 2 ps. On the hand-off
-run setup, hold and insertion agreed to 0.01 ps at SS and FF. Clock to
-output agreed within 5.5 ps except on m_axis outputs with long port wires
-(16 to 25 fF), where the views read 10.4 to 11.2 ps early at SS (2
-outputs) and 4.4 to 12.7 ps early at FF (5 outputs). Those 13 figures are
-listed misses (tests/views/misses.txt). 103 outputs, all m_axis and
-fft_out, present over 10 fF, so the unsampled ones among them are likely
-to read early too. Both checks fail on their damaged copies.
+the outputs). It takes setup and hold of 17 inputs, clock-to-output of 15
+outputs and the insertion of both clocks, 102 figures a corner, and
+allows 1 % or 2 ps. A figure outside that must be listed in
+tests/views/misses.txt, and a listed figure that agrees fails the check
+too. Each check then runs on damaged copies, which it must fail. The
+Liberty copies have one setup arc or one clock-to-output table moved by
+10 ps, and the LEF copies one pin moved or put on another layer.
+
+At 6213432 the list still held route4's 13 misses, all on m_axis outputs,
+and the Liberty check failed at both corners (6 unlisted misses and 4
+listed figures agreeing at SS, 10 and 9 at FF). Commit 3e74fc5 lists
+route9's 16 misses instead, and on it ``make check-views`` passed on
+route9's views:
+
+- The LEF check passed (size, 1,409 signal pins on their edges and
+  layers, supply pins on M9, M1 to M9 obstructed) and failed both damaged
+  copies.
+- The Liberty check passed 96 of 102 figures at SS and 92 of 102 at FF,
+  the rest being the listed misses. Each damaged copy failed with exactly
+  one unlisted miss.
+- Setup, hold and insertion agreed to 0.01 ps at both corners.
+- On the outputs that are not listed, clock to output agreed within
+  5.4 ps at SS and 4.3 ps at FF, the view always the earlier.
+
+The listed misses, each rising and falling:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - outputs
+     - view early by (ps)
+   * - SS
+     - fft_out_data[0], fft_out_data[511]
+     - 6.0 to 7.8
+   * - SS
+     - apb_prdata[0]
+     - 4.5 to 4.8
+   * - FF
+     - fft_out_data[0], fft_out_data[219], fft_out_data[511], fft_out_valid
+     - 6.1 to 9.0
+   * - FF
+     - apb_prdata[0]
+     - 5.7 to 5.8
+
+Every miss is on an output with a long port wire. In the SS view the
+sampled fft_out pins and fft_out_valid present 25.2 to 32.2 fF and
+apb_prdata[0] 12.9 fF, while the m_axis outputs of route4's list now
+present 5.4 to 10.4 fF and agree. 564 outputs present over 10 fF (every
+fft_out_data bit, fft_out_valid, 49 m_axis_tdata bits and 2 apb_prdata
+bits), so the unsampled ones among them are likely to read early too.
 
 What the views do not model:
 
@@ -385,24 +459,28 @@ What the views do not model:
   variation nor the 10 % on the SRAM is in the views. The top applies its
   own.
 - Hold on outputs. Each output has one clock-to-output arc, its latest
-  path. On the sampled data outputs the earliest path is up to 23.3 ps
-  earlier at SS and 12.0 ps at FF; on s_axis_tready, m_axis_tvalid and
-  apb_pready 118 to 234 ps earlier. A top that checks hold on these
-  outputs from the FF view is optimistic by that much, so hold from these
-  outputs should be timed flat, with the netlist and SPEF.
+  path. On route9's sampled outputs the earliest path is earlier than that
+  arc by 9.9 to 16.3 ps at SS (0.4 to 6.3 ps at FF) on fft_out,
+  apb_prdata and apb_pslverr, by 57.2 to 224.0 ps at SS (24.9 to 124.7 ps
+  at FF) on m_axis_tdata, m_axis_tlast and m_axis_tuser, and by 66.3 to
+  129.7 ps at SS (34.2 to 74.8 ps at FF) on s_axis_tready, m_axis_tvalid
+  and apb_pready. A top that checks hold on these outputs from the FF view
+  is optimistic by that much, so hold from these outputs should be timed
+  flat, with the netlist and SPEF.
 - The inputs' driver. The data inputs keep the SDC's BUFx4, so its delay
   into the block's input net sits inside each setup and hold arc, and the
-  top adds its own driver. From the port edge to the first cell pin, the
-  BUFx4 and the port wire take 1.2 to 30.8 ps at SS on the sampled inputs
-  (fft_in_valid most). The hold arcs are optimistic by the driver's part
-  of that, which we have not separated.
+  top adds its own driver. On route9, from the port edge to the first cell
+  pin, the BUFx4 and the port wire take 1.2 to 74.1 ps at SS on the
+  sampled inputs (fft_in_data[0] most). The hold arcs are optimistic by
+  the driver's part of that, which we have not separated.
 - Shift mode. The views are function mode only, and shift is timed from
   the shift SDC.
 
 Note also that the SDCs source sign-off's helper for the mean clock
 arrival (/opt/signoff/sdc.tcl), and that the Liberty writer leaves the
-cell's area attribute without a semicolon. OpenROAD reads both views and
-the LEF without complaint; other readers have not been tried.
+cell's area attribute without a semicolon. OpenROAD reads route9's two
+views and its LEF, after the ASAP7 technology LEF, without a warning.
+Other readers have not been tried.
 
 The SRAM's typical view
 -----------------------
@@ -411,7 +489,7 @@ fakeram7_64x256 has only a typical view, which every corner reads with a
 10 % derate either way. These figures rest on it:
 
 - Sign-off's setup and hold at SS and FF on paths into and out of the 8
-  SRAMs (route4's worst misses are not on them).
+  SRAMs (route4's worst misses were not on them).
 - The SRAM column of the insertion table, whose clock pin load comes from
   that view.
 - The drop and power figures, which take 2.5 mW for each SRAM as given.
@@ -422,20 +500,24 @@ derate.
 Open items
 ----------
 
-From sign-off on route4 (its pending rows):
+From sign-off on route9 (commit 866753d, without the hold ECO):
 
-- Setup at SS is 17.3 ps short on 36 endpoints, from m_axis_tready to the
-  output register's data inputs.
-- Hold at FF is 4.4 ps short in function mode (39 endpoints) and 48.9 ps
-  short in shift (112 endpoints, u_regs/ack to the APB acknowledge
-  synchronizer).
-- Slew on the APB clock mux's select net reads 0.542 ns at SS against
-  0.32 ns.
-- Port registers lie up to 58.6 ps from the core mean against 44.5 ps.
+- Slew at SS is over 0.32 ns on 4 pins, by at most 1.7 ps, all on one
+  repair net in the sequencer (u_sequencer/net14963). The hold ECO's
+  shift round repairs it; it has not run on a layout that went through
+  sign-off.
+- The design's own bench catches 25 of 30 mutants against 26 at a
+  release.
+- The committed views have not yet been compared with a rebuild by a
+  whole sign-off run.
 
 From the views:
 
-- The 13 listed clock-to-output misses on m_axis outputs.
+- The 16 listed clock-to-output misses on fft_out and apb_prdata[0],
+  where the views read 4.5 to 9.0 ps early, and the other outputs over
+  10 fF, which are likely to read early too.
+- The committed views are route4's, and the pins have moved since.
+  Route9's views are not committed, and their headers do not name route9.
 - One clock-to-output arc per output, so hold on outputs needs flat
   timing.
 - The BUFx4 inside the input arcs, and no derates.
@@ -443,10 +525,7 @@ From the views:
   obstruction.
 - No capture-mode constraints and no views of shift.
 
-The RTL and the flow have changed since a896f2c: the output queue and the
-port registers on the free-running clock (commits ab5fbaf and 0ee8d1d),
-the hold ECO stage, the APB clock mux's placement, the chain ends and the
-bus stage's region. None of those changes has a routed run yet, and each
-of the misses above has its fix and record in runs/closure_*.rst. The
-committed views stay route4's until a new layout passes through
-``make handoff``.
+Route9 is built from commit 866753d, so it includes the RTL and flow
+changes made since route4 (among them the output queue and the port
+registers on the free-running clock, commits ab5fbaf and 0ee8d1d, and the
+bus stage's region), but it was finished without the hold ECO stage.

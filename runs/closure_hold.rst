@@ -75,3 +75,9 @@ three cells to RVT) and shift-mode hold at FF -2.7 ps on one endpoint,
 u_apb_bridge/req to u_regs/u_req_sync/stage1, with TT and SS met
 (route4: -48.9 ps on 112). The hold ECO's shift round was started on
 this layout (runs/route8_lanes3.rst).
+
+Run route9 (commit 866753d), again without the hold ECO, meets hold in
+both modes at every corner: +2.1 ps at FF in function and shift mode,
++3.7 and +3.3 ps at SS, +4.4 and +5.0 ps at TT. The shift-mode
+synchronizer input of route8 passes, and the pending row is gone
+(runs/route9_lanes3.rst).

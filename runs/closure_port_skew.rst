@@ -100,3 +100,6 @@ final stage without the hold ECO) reads port registers within 37.8,
 44.5 ps, and clock-pin slew 39.6 ps at TT. The pending row is gone. The
 unpacker's distance registers, the setup cost noted above, meet setup
 on that layout.
+
+Run route9 (commit 866753d) reads 30.9, 27.0 and 25.0 ps at SS, TT and
+FF, 0 of 926 port registers over, and clock-pin slew 33.4 ps at TT.

@@ -123,3 +123,9 @@ Fixes and what is still open
   (48.9 GB of resident memory by ``time``), with 1.7 GB in the swap file,
   so the 40 GB aim is missed and the run would not fit a machine of this
   kind without swap.
+- Route9 (commit 866753d, same settings) repeated it: 4,855 s for the
+  stage (1 h 17 min in the router), passes of 19.8, 24.8 and 16.9
+  minutes, 42,712 violations after the first and 0 after the eighth,
+  and a peak of 47.7 GB in the second pass (48.9 GB resident), with a
+  16 GB swap file present but no swap in use at the samples we took.
+  The aim of about 40 GB stays missed, and its cause is not found.

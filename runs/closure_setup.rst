@@ -104,3 +104,11 @@ endpoints down to these two but cannot size a gate. The hold ECO's
 function round now repairs setup with sizing and SLVT allowed before its
 hold repair (commit 2f71c15); it has no complete run
 (runs/route8_lanes3.rst).
+
+Run route9 (commit 866753d, the same flow with 2f71c15's global-route
+repairs) reads setup met at every corner on its routed layout, also
+without the hold ECO: +10.1 ps at SS, +146.4 at TT and +203.6 at FF.
+The budget unit's multiplier paths did not come back. The global route
+read -22.6 ps after repair and the routed layout -43.9 ps before the
+final stage swapped 1,999 cells to SLVT, so the layout still relies on
+that swap (runs/route9_lanes3.rst).

@@ -68,3 +68,11 @@ slew margin, and the later repairs never see it switch. The global-route
 stage now builds it with a 20 % margin and repairs it again on the global
 route's estimate, and the hold ECO's shift round repairs slew on the
 extracted wires (commit 2f71c15). Neither has a routed run.
+
+Run route9 (commit 866753d) has the global-route stage's repair of the
+scan enable tree with a 20 % margin, and sign-off no longer reports that
+tree. It reports 4 pins at SS in both modes, up to 0.3217 ns, all on one
+placement repair net in the sequencer (u_sequencer/net14963, a BUFx5 in
+SLVT driving 56 OA211x2 inputs), and none at TT or FF. The final stage's
+slew round could not swap the driver, which is already SLVT; the hold
+ECO's shift round takes it in (runs/route9_lanes3.rst).

@@ -216,3 +216,14 @@ reports; a dash means the stage was not reached.
      - -2.7 (sign-off, shift, FF); function +3.0
      - 0 (first route); router 0 violations
      - route8_lanes3.rst
+   * - route9
+     - 866753d (route8's flow with 2f71c15's global-route repairs; the LANES = 5 grant order)
+     - 3
+     - ``make -C flow gds`` from synthesis in a clean clone, the final stage on the routed database without the hold ECO (``FINAL_IN``), the own checks, the hand-off views and a whole ``signoff run --record``: 25 checks pass; setup and hold met in both modes at every corner; 4 slew pins at 0.3217 ns on one net
+     - 140,034 (sign-off)
+     - 19,154 (sign-off)
+     - +10.1 (sign-off, SS)
+     - 0.0 (sign-off)
+     - +2.1 (sign-off, FF, both modes)
+     - 0 (first route); router 0 violations
+     - route9_lanes3.rst
