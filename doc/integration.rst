@@ -504,8 +504,7 @@ From sign-off on route9 (commit 866753d, without the hold ECO):
 
 - Slew at SS is over 0.32 ns on 4 pins, by at most 1.7 ps, all on one
   repair net in the sequencer (u_sequencer/net14963). The hold ECO's
-  shift round repairs it; it has not run on a layout that went through
-  sign-off.
+  shift round, which buffers it, has no complete round yet.
 - The design's own bench catches 25 of 30 mutants against 26 at a
   release.
 - The committed views have not yet been compared with a rebuild by a

@@ -81,3 +81,6 @@ both modes at every corner: +2.1 ps at FF in function and shift mode,
 +3.7 and +3.3 ps at SS, +4.4 and +5.0 ps at TT. The shift-mode
 synchronizer input of route8 passes, and the pending row is gone
 (runs/route9_lanes3.rst).
+The hold ECO's shift round ran on route9's database (route9e) and stopped
+in detailed routing on DRT-1231 three times, so the ECO still has no
+complete round on this block. Hold is met without it.

@@ -76,3 +76,7 @@ placement repair net in the sequencer (u_sequencer/net14963, a BUFx5 in
 SLVT driving 56 OA211x2 inputs), and none at TT or FF. The final stage's
 slew round could not swap the driver, which is already SLVT; the hold
 ECO's shift round takes it in (runs/route9_lanes3.rst).
+The shift round ran on route9's database as route9e and found 33 slew
+violations on the extracted wires with its 10 % margin, which it
+buffered, but its detailed routing stopped three times with DRT-1231 and
+wrote no database (runs/route9_lanes3.rst), so the 4 pins stay open.

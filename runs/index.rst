@@ -227,3 +227,14 @@ reports; a dash means the stage was not reached.
      - +2.1 (sign-off, FF, both modes)
      - 0 (first route); router 0 violations
      - route9_lanes3.rst
+   * - route9e
+     - 70864a1 (route9's database)
+     - 3
+     - the hold ECO's shift round on route9's routed database (``make -C flow eco-shift``): 34 slew and 11 hold buffers, legalization passed; detailed routing stopped three times on DRT-1231 and was stopped in its third retry after 1 h 52 min; no database written
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route9_lanes3.rst

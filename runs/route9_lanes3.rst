@@ -1,5 +1,5 @@
 Run route9: the closure repairs and the LANES = 5 grant order, rebuilt and routed
-==============================================================================
+=================================================================================
 
 Route9 builds commit 866753d from a clean clone, from synthesis to the
 routed database, at 14 threads (``make -C flow gds`` with
@@ -111,7 +111,9 @@ read SIGNOFF FAIL: 25 checks passed. slack failed only because the setup
 and shift-hold pending rows had nothing left under them, rebuilt because
 the views did not exist yet when it ran (the handoff step above), and
 electrical stayed open on its pending slew row. The run's figures are in
-``runs/signoff.csv``.
+``runs/signoff.csv``. Once the views were built and committed, ``signoff
+run --only rebuilt`` in a clone of commit 2ba3fbf with those views as
+build/handoff passed 3 of 3.
 
 .. list-table::
    :header-rows: 1
@@ -171,11 +173,38 @@ layout. The IR drop halved against route8 with the grid unchanged; we
 have not found why, and did not compare the two runs' drop maps, which
 were lost with route8's build.
 
+Hold ECO's shift round (route9e, stopped)
+-----------------------------------------
+
+The shift round then ran on route9's routed database (``make -C flow
+eco-shift``, commit 70864a1, 14 threads). Its repair on the extracted
+wires found 33 slew and 1 capacitance violations and inserted 34
+buffers, then 11 hold buffers, and the legalization among locked cells
+passed (largest move 29.7 um). Detailed routing then stopped with
+DRT-1231 three times, each on a pin of a sequencer flop that the round
+had not changed, and each retry removed that cell's wires and started
+the router again from its first pass::
+
+    [ERROR DRT-1231] Pin u_sequencer/g_record\[0\].data_q\[450\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_sequencer/g_entry\[14\].entry_q\[26\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin u_sequencer/g_entry\[15\].entry_q\[26\]$_DFF_P_/D does not have access point
+
+The first stop came at the start of the first pass. The second came after
+two passes (6,084 and 998 violations) and the third after two more (6,975
+and 1,872). Each pass took 17 to 25 minutes over the whole die at up to
+47.6 GB, with up to 6 GB in the swap file. We stopped the round in its
+third retry after 1 h 52 min. It was not converging, and a fourth stop
+would have ended it anyway. No database was written, so route9's
+figures above stand. The retry after DRT-1231 therefore works as
+written, but removing one cell's wires at a time does not reach a pin
+whose access the kept wires around it block. The next attempt removes
+every signal wire near the new cells, or all of them with the guides
+kept, before one routing run.
+
 What failed or went unchecked
 -----------------------------
 
-- The hold ECO did not run in this build; its shift round then ran on
-  this database as run route9e (below, once recorded).
+- The hold ECO has no complete round on this block (route9e above).
 - The flow's own STA warnings on SPEF nets that it does not find (route8)
   were not looked at again.
 - LANES = 4 was not run through the lane check after commit 866753d.

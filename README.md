@@ -36,9 +36,11 @@ both modes at every corner, and the port registers, clock slew, IR drop,
 DRC, LVS, routing and equivalence pass. What is left:
 
 - Slew: 4 pins at SS over 0.32 ns by at most 1.7 ps, all on one repair
-  net in the sequencer (pending row). The hold ECO's shift round repairs
-  it on the extracted wires.
-- The hold ECO has not completed on a layout that went through sign-off.
+  net in the sequencer (pending row).
+- The hold ECO, which would repair that net, has no complete round: on
+  route9's database its shift round buffered 33 slew and 11 hold misses,
+  and its detailed routing then stopped three times on pins without
+  access points (DRT-1231), so we stopped it.
 - The hand-off views under `views/` were built from route9 after that run
   began, so its rebuilt check found none; they are committed now and no
   whole run has compared them yet.
