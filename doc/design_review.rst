@@ -41,8 +41,9 @@ records of runs/.
      - closed: LANES = 3 and 4 passed on 0ee8d1d (exact 41.6 and 32.0,
        update 21.337 and 16.0 lane cycles per pair). LANES = 5 missed its
        exact rate at 28.363 until step reads went ahead of drains and loads
-       at that lane count; on 866753d LANES = 3 and 5 pass (exact 41.600
-       and 25.750, update 21.337 and 12.800)
+       at that lane count; with that order (RTL of 866753d, CI of
+       2c32f60) LANES = 3, 4 and 5 pass (exact 41.600, 32.000 and 25.750,
+       update 21.337, 16.000 and 12.800)
    * - R2
      - The unit estimates add to about 60k cells at LANES = 4; the sizing
        rule then picks LANES = 3, where only 3 % of pairs can be exact.

@@ -186,9 +186,11 @@ passed every run bit exact, with 25.750 cycles per exact at LANES = 5 and
 41.600 at LANES = 3, the same as before the change, and the listed miss
 was taken out of ``tests/lanes/misses.txt``.
 
+CI from a clean clone of commit 2c32f60 (the RTL of 866753d) then ran the
+lane check at all three lane counts, and every run passed bit exact, with
+32.000 and 16.000 cycles per exact and update at LANES = 4, as before.
+
 What was not done
 -----------------
 
-LANES = 4 was not run again after the change; its logic is the same as
-before, since the order applies only at LANES = 5. The LANES = 5 build was
-not synthesized or timed.
+The LANES = 5 build was not synthesized or timed.

@@ -207,4 +207,5 @@ What failed or went unchecked
 - The hold ECO has no complete round on this block (route9e above).
 - The flow's own STA warnings on SPEF nets that it does not find (route8)
   were not looked at again.
-- LANES = 4 was not run through the lane check after commit 866753d.
+- The LANES = 5 build was not synthesized or timed; the lane check in CI
+  (commit 2c32f60) passed at LANES 3, 4 and 5.

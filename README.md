@@ -77,7 +77,7 @@ hold ECO), whose figures are in `runs/signoff.csv`.
 | static IR drop at most 3 % | met: VDD 1.40 %, VSS 1.47 % at 80.4 mW | route9 sign-off, 866753d |
 | slew, capacitance, port buffers | **missed**: 4 pins at SS up to 0.3217 ns against 0.32 ns, on one net; no capacitance over; every switching port buffered | route9 sign-off, 866753d |
 | routing clean, DRC, LVS | pass: router 0 violations; the kit's deck on 112 of 560 windows, 44,786 markers in 16 rules that stock blocks also break, not judged | route9 sign-off, 866753d |
-| LANES = 3, 4, 5 at 128/L and 64/L lane cycles per exact and update | LANES 3 and 5 pass (LANES 5 exact 25.750 against the check's 25.85); LANES 4 passed on 0ee8d1d and was not run again | lanes check, 866753d; CI, 2c32f60 |
+| LANES = 3, 4, 5 at 128/L and 64/L lane cycles per exact and update | pass, bit exact: exact 41.600 / 32.000 / 25.750 (the check allows 25.85 at LANES 5; 28.363 before step reads went first), update 21.337 / 16.000 / 12.800 | lane check in CI from a clean clone, 2c32f60 (RTL of 866753d) |
 | mutants: 26 of 30 over all modules, 14 of 20 in control | met with the extra bench: 27 of 30 and 20 of 20. The design's own bench alone: 25 of 30 (**missed at a release**) and 17 of 20 | route9 sign-off, 866753d (mutants) |
 | coverage of lines and branches at least 90 % | 100 % and 99.49 % | route9 sign-off, 866753d (coverage) |
 | no control output unknown after reset (four-state) | passes | reset_x on route9, 866753d |
