@@ -38,6 +38,17 @@ build/ci/flow gives each stage's time.
 Measured
 --------
 
+From a clean clone of commit 3347ff5 with an empty HOME, at the default
+budget of every core (15 threads: 3 for the flow, 12 for the
+simulations) on an otherwise idle machine, CI passed all 11 steps in
+9.8 minutes (587 s). The steps took 6 s (model), 5 s (cases), 33 s
+(bench), 38 s (coverage), 185 s (mutants), 108 s (stall_gate), 7 s
+(reset_x), 148 s (lanes) and 1 s (size self-test), and the flow in the
+background (synthesis 229 s, floorplan, scan swap and power grid 93 s,
+global placement 93 s, then the checks and ``signoff run --early``)
+ended 55 s after the last of them.
+
+
 From a clean clone of commit 2c32f60 with an empty HOME, at THREADS=12
 (three threads for the flow, nine for the simulations) while the full
 flow's global-route stage, mostly on one thread, shared the 15-core
@@ -72,8 +83,7 @@ machine, CI passed all 11 steps in 12.9 minutes (774 s):
 The simulation steps set that time; the flow in the background ran
 beside them and ended 78 s after the last of them. Slightly slower than
 the 6-thread run below (704 s), because the simulation steps shared the
-machine with a running global route here. A clean 15-core machine with
-nothing else running has not been measured.
+machine with a running global route here.
 
 
 Earlier, from a clean clone of commit d9e0dee with an empty HOME, at THREADS=6

@@ -68,7 +68,7 @@ hold ECO), whose figures are in `runs/signoff.csv`.
 | placed cells within 244,000 (twice the planned 122,000 at LANES = 3) | met: 140,034 (plan 122,000) | size check and route9 sign-off, 866753d |
 | die at most 55,800 um^2, outline fixed at RTL freeze | 279.396 x 198.720 um, 55,521.6 um^2; utilization 53.15 % at floorplan, 59.4 % final | route9 sign-off, 866753d; floorplan check, 866753d |
 | LANES within 3 to 5 | 3 | syn1, 9f243a7 |
-| pin sides, macro orientation, signal layers M2 to M7, power on M7 to M9 | floorplan check passes on the final database and on CI's global placement | route9, 866753d; CI, 2c32f60 |
+| pin sides, macro orientation, signal layers M2 to M7, power on M7 to M9 | floorplan check passes on the final database and on CI's global placement | route9, 866753d; CI, 3347ff5 |
 | SLVT at most 28 % of cells | 1.51 % (2,108 of 140,034) | shares check on route9, 866753d |
 | full scan, 16 chains balanced to one flop | 16,001 scan flops in chains of 1,000 and 1,001; the final netlist passes the shift simulation through all 16 | scan shift on route9, 866753d |
 | at least 85 % of flops behind clock gates | 93.78 % (15,015 of 16,011) | shares check on route9, 866753d |
@@ -83,7 +83,7 @@ hold ECO), whose figures are in `runs/signoff.csv`.
 | no control output unknown after reset (four-state) | passes | reset_x on route9, 866753d |
 | final netlist equal to the RTL | equivalence (16,011 registers) and the RTL match pass; 7 of 51,164 compare points rest on random cycles | route9 sign-off, 866753d |
 | detailed routing within two hours and about 40 GB | time met: 4,855 s at 14 threads; memory **missed**: 47.7 GB peak | route9, 866753d |
-| CI within 20 minutes | met: 12.9 minutes (774 s) at THREADS=12 beside a global route; a clean machine with nothing else running not measured | CI from a clean clone, 2c32f60 (runs/ci.rst) |
+| CI within 20 minutes | met: 9.8 minutes (587 s) at the default of every core (15 threads) on an otherwise idle machine | CI from a clean clone with an empty HOME, 3347ff5 (runs/ci.rst) |
 
 The cell ceiling and the die area are the specification's limits. Timing
 through the SRAMs rests on the typical-only view of fakeram7_64x256 with a
