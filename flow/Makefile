@@ -288,9 +288,12 @@ $(RESULTS)/5_3_eco.odb: $(RESULTS)/5_3_eco_shift.odb
 		openroad -exit -no_init -threads $(ROUTE_THREADS) scripts/eco_hold.tcl > $(LOGS)/5_3_eco_func.log 2>&1 || { tail -20 $(LOGS)/5_3_eco_func.log; exit 1; }
 	cat $(REPORTS)/eco_func.txt
 
-# FINAL_IN can name another routed database of this build, such as 5_route.odb, for a reading of
-# the layout without the hold ECO; the final stage's report names its input.
-FINAL_IN ?= $(RESULTS)/5_3_eco.odb
+# The final stage reads the routed database itself. Run route9 met hold at FF in both modes (+2.1 ps)
+# and setup at SS on sign-off's extraction without the hold ECO, and the ECO's detailed routing on
+# that database stopped three times on DRT-1231 without a result (run route9e), so the ECO is a
+# target of its own (make eco) and FINAL_IN=$(RESULTS)/5_3_eco.odb takes its database instead. The
+# final stage's report names its input.
+FINAL_IN ?= $(RESULTS)/5_route.odb
 export FINAL_IN
 FINAL_INPUTS := $(FINAL_IN) scripts/final.tcl scripts/extract.tcl scripts/grid.tcl $(SCRIPT_LIB)
 $(STAMPS)/final.hash: FORCE $(FINAL_INPUTS)

@@ -171,26 +171,61 @@ proc net_driver {name} {
   }
   return ""
 }
+# The setup swaps above also load the nets that feed them: an SLVT input pin is larger than its LVT
+# twin's (OA211x2's A1 by 3.6 % at SS). On run route9 the setup swaps moved 21 of the 56 OA211x2
+# loads of one repair net, and its BUFx5 driver, to SLVT; 4 of its pins then read 0.3211 to 0.3217 ns
+# at SS against 0.32, and the driver had no stronger twin. So where a net's driver is SLVT already,
+# or has no twin, the net's loads that the setup swaps moved to SLVT go back to their LVT master. A
+# load whose return leaves a setup miss at SS that was not there before is swapped again and marked.
+# The net on a pin or port.
+proc pin_net {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    return [[sta::sta_to_db_pin $pin] getNet]
+  }
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    flow_fail "slew ECO: no pin or port $name"
+  }
+  return [$bterm getNet]
+}
 set slew_hold_before [misses min fast]
+set slew_setup_before [misses max slow]
 set strengthened [dict create]
 set slew_marks [dict create]
+set unloaded [dict create]
+set unload_marks [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set pins [slew_violators slow $reports/eco_slew_$round.txt]
   set count 0
+  set returned 0
   foreach name $pins {
     set inst [net_driver $name]
-    if {$inst eq "" || [dict exists $strengthened $inst] || [dict exists $slew_marks $inst] || ![swappable $inst 1]} continue
-    set twin [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
-    if {$twin eq "NULL"} continue
-    dict set strengthened $inst [$inst getMaster]
-    $inst swapMaster $twin
-    incr count
+    if {$inst ne "" && ![dict exists $strengthened $inst] && ![dict exists $slew_marks $inst] && [swappable $inst 1]} {
+      set twin [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
+      if {$twin ne "NULL"} {
+        dict set strengthened $inst [$inst getMaster]
+        $inst swapMaster $twin
+        incr count
+        continue
+      }
+    }
+    foreach iterm [[pin_net $name] getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![dict exists $swapped $load] || [dict exists $unloaded $load] || [dict exists $unload_marks $load]} continue
+      dict set unloaded $load [$load getMaster]
+      $load swapMaster [dict get $swapped $load]
+      incr returned
+    }
   }
   set restored [take_back [misses min fast] $slew_hold_before strengthened slew_marks]
-  puts $report [format "slew_eco_round %d pins_over %d swapped %d taken_back %d" $round [llength $pins] $count $restored]
-  if {!$count} break
+  set reswapped [take_back [misses max slow] $slew_setup_before unloaded unload_marks]
+  puts $report [format "slew_eco_round %d pins_over %d swapped %d taken_back %d loads_returned_to_lvt %d loads_swapped_again %d" \
+    $round [llength $pins] $count $restored $returned $reswapped]
+  if {!$count && !$returned} break
 }
 puts $report "eco_slew_drivers_swapped_to_slvt [dict size $strengthened]"
+puts $report "eco_slew_loads_returned_to_lvt [dict size $unloaded]"
 puts $report "slew_pins_over_slow [llength [slew_violators slow $reports/eco_slew_final.txt]]"
 
 # HOLD ECO BY THRESHOLD SWAP

@@ -109,11 +109,13 @@ placement database. `THREADS` is its budget, every core unless given;
 runs outside CI. It rebuilds the block from a clean checkout to GDS
 (`make -C flow all`: synthesis, floorplan, scan swap, power grid,
 placement, chain stitching, clock trees with repair, global and detailed
-routing, the hold ECO's shift and function rounds, the final stage, GDS),
-then the project's own checks of the final database and netlist, the
-hand-off views with their checks, and last the full `signoff run
---record`. `FINAL_IN` names another routed database for the final stage
-(route9 used `5_route.odb`).
+routing, the final stage, GDS), then the project's own checks of the
+final database and netlist, the hand-off views with their checks, and
+last the full `signoff run --record`. The hold ECO (`make -C flow eco`,
+a shift and a function round on the routed database) is not part of it:
+its detailed routing has never finished on this block (route9e).
+`FINAL_IN=build/flow/results/5_3_eco.odb` gives the final stage its
+database instead.
 
     make handoff
     make check-views
