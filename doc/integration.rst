@@ -27,8 +27,8 @@ build/handoff. FINAL_RESULTS points it at another build's database, and
 content stamps decide what is built again. HANDOFF_LAYOUT names the layout
 in the headers of the views and must not contain a single quote. At
 866753d the default name held one, and the step stopped at its first run.
-Route9's views carry the default of 6213432, "the final database of the
-same build, not signed off", and so do not name route9.
+The default is "the final database of the same build"; the views do not
+name a run, and whether that build is signed off is in the README.
 
 On route9 the steps ran at 4 threads while a sign-off run shared the
 machine. The abstract took 20.5 s and extraction 78.1 s. The SS and FF

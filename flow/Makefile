@@ -333,7 +333,7 @@ HANDOFF := $(ROOT)/build/handoff
 HANDOFF_STAMPS := $(HANDOFF)/stamps
 # The name is quoted into the shell by the stamps, so it must hold no single quote; make signoff's
 # default failed on one at its first run (route9).
-HANDOFF_LAYOUT ?= the final database of the same build, not signed off
+HANDOFF_LAYOUT ?= the final database of the same build
 ifneq ($(findstring ',$(HANDOFF_LAYOUT)),)
   $(error HANDOFF_LAYOUT must not contain a single quote)
 endif
