@@ -238,3 +238,14 @@ reports; a dash means the stage was not reached.
      - -
      - -
      - route9_lanes3.rst
+   * - route9f
+     - 4098116 (route9's database)
+     - 3
+     - the final stage with b2211c6's return of a slew net's SLVT loads to LVT on route9's routed database, the own checks, the hand-off views and a whole ``signoff run --record``: 0 slew pins over at SS; every check reached passes but electrical, on its pending row with nothing under it; ended by a machine restart before the mutants reported
+     - 140,034 (size check)
+     - -
+     - +15.1 (final stage, SS)
+     - -
+     - +2.1 (final stage, FF)
+     - -
+     - route9_lanes3.rst

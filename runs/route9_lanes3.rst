@@ -201,11 +201,66 @@ whose access the kept wires around it block. The next attempt removes
 every signal wire near the new cells, or all of them with the guides
 kept, before one routing run.
 
+Slew repair in the final stage (route9f)
+----------------------------------------
+
+The four slew pins sit on a net whose driver the final stage could not
+strengthen. Its setup swaps, however, had moved 21 of the net's 56
+OA211x2 loads, and the BUFx5 driver, from LVT to SLVT, and an SLVT input
+is the larger load: OA211x2's A1 reads 0.486 fF in SLVT, 0.469 fF in LVT
+and 0.453 fF in RVT at SS. Commit b2211c6 lets the final stage's slew
+round return such loads to LVT where the driver has no stronger twin,
+and swap a load back to SLVT, marked, if its return leaves a new setup
+miss at SS.
+
+Run route9f ran that final stage at commit 4098116 on route9's routed
+database (a clone in the machine's cache, 6 threads), then the own
+checks, the hand-off views and a whole ``signoff run -j 6 --record``.
+The final stage took 6 minutes and wrote route9's setup and hold lines
+unchanged (setup -43.9 ps routed, +15.1 ps after the same 1,999 SLVT
+swaps; hold +2.1 ps at FF). Its first slew round found route9's 4 pins,
+swapped no driver and returned the net's 21 SLVT loads to LVT; its second
+round found no pin over, and the stage's closing count of slew pins over
+at SS read 0. These figures were read from the run's log before the
+machine was restarted, which lost the build folder; the release build,
+which repeats this stage from synthesis, quotes the tool's lines
+(runs/release_1_0.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route9
+     - route9f
+   * - slew pins over 0.32 ns at SS (final stage's STA)
+     - 4, worst 0.3217 ns
+     - 0
+   * - setup at SS / hold at FF after the final stage
+     - +15.1 / +2.1 ps
+     - +15.1 / +2.1 ps (an STA session on the database read 15.12 and
+       2.13 ps)
+
+Every own check passed (floorplan, shares 93.78 % gated with 15,015 of
+16,011 flops, size 140,034, bus, clocks, picture, scan shift through 16
+chains with its self-test, four-state reset), the hand-off views took
+339 s, and the built LEF and SS and FF timing views were byte for byte
+the committed ones. The whole sign-off run passed every check it
+reached except electrical, whose one failing item was the pending slew
+row with nothing left under it; the lock was not applicable in a clone
+outside the project's root. The mutants had not reported when the
+machine was restarted, which ended the run. The pending row was then
+removed (commit 38bd36d), and the release build of that commit
+(runs/release_1_0.rst) is the whole run of this final stage.
+
 What failed or went unchecked
 -----------------------------
 
 - The hold ECO has no complete round on this block (route9e above).
-- The flow's own STA warnings on SPEF nets that it does not find (route8)
-  were not looked at again.
+- The flow's own STA warnings on SPEF nets that it does not find: in
+  route9f's final stage they are STA-1650 on the tree stage's clone names
+  (clone_1_u_sequencer/u_pair_gate/u_icg and
+  clonenet_1_u_sequencer/pair_clk), so the flow's own timing has no
+  parasitics on those two clock nets. Sign-off extracts the layout itself
+  and does not read the flow's SPEF.
 - The LANES = 5 build was not synthesized or timed; the lane check in CI
   (commit 2c32f60) passed at LANES 3, 4 and 5.
