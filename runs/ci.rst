@@ -48,6 +48,14 @@ background (synthesis 229 s, floorplan, scan swap and power grid 93 s,
 global placement 93 s, then the checks and ``signoff run --early``)
 ended 55 s after the last of them.
 
+From a clean clone of commit 38bd36d with an empty HOME, at THREADS=2
+(one thread for the flow, one for the simulations) while the release
+build's 14-thread flow shared the machine, CI passed all 11 steps in
+41.2 minutes (2,469 s): mutants 1,161 s, stall_gate 491 s, lanes 611 s,
+coverage 130 s, bench 55 s, the rest under 10 s each, and the flow
+(717 s) in the background. The figure shows CI at two threads, not its
+time at the default budget, which stays the 587 s above.
+
 
 From a clean clone of commit 2c32f60 with an empty HOME, at THREADS=12
 (three threads for the flow, nine for the simulations) while the full
