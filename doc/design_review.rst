@@ -16,7 +16,10 @@ pass), the lane figures from tests/lanes/run_lanes.sh on the same commits,
 placement from run place4 and the clock trees and routing from runs route1
 and route2 (runs/). Rows closed on run route9 (commit 866753d) read its
 whole sign-off run; the earlier history of each row is in the closure
-records of runs/.
+records of runs/. The release 1.0 build (commit 38bd36d, a clean clone
+through ``make signoff``, runs/release_1_0.rst) read the same figure for
+each of those rows in its own checks and its whole sign-off run, which
+ended SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1

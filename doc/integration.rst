@@ -8,16 +8,20 @@ output AXI4-Stream, and a 512-bit bus that passes through one flop stage.
 These notes are for the team that places it in a chip. They give what the
 top must provide and what the views do and do not model.
 
-The block is **not signed off**. The figures here come from run route9,
-the layout that ``make`` built from a clean clone of commit 866753d. Its
-final stage read the routed database directly, so route9 has no hold ECO.
-Its views were built by ``make handoff`` at commit 6213432, which has the
-same layout inputs and changes the flow only in the default header of the
-views. They were checked by ``make check-views`` at commit 3e74fc5, which
-changes only the check's list of misses. Figures from another run name
-that run. The whole sign-off run on route9's layout ended SIGNOFF FAIL
-with 25 checks passing, setup and hold met in both modes at every corner,
-and slew open on 4 pins (below).
+Release 1.0 is commit 38bd36d. ``make signoff`` from a clean clone of it
+ended **SIGNOFF PASS**; the release run's verdict and what it leaves open
+are in the README's "Release 1.0" section and runs/release_1_0.rst.
+Most figures here were first read on run route9, the layout that
+``make`` built from a clean clone of commit 866753d. The release build
+repeated route9's layout through detailed routing figure for figure and
+differs only in the final stage, which returned 21 cells on one
+sequencer net from SLVT to LVT to clear the slew at SS. On the release
+build, the views that ``make handoff`` built (LEF, SS and FF Liberty)
+equal the committed ones byte for byte, the insertion delays, the IR
+drop and the scan chains' lengths and polarities are the ones below,
+and ``make check-views`` passed. Where a figure is route9's alone, it
+says so. Neither layout has a hold ECO: the final stage reads the routed
+database directly.
 
 Views
 -----
@@ -62,10 +66,10 @@ corner session peaked at about 2.5 GB.
      - dojran_qrd_func.sdc, dojran_qrd_shift.sdc
      - the modes' SDCs as sign-off reads them
 
-Nothing else is committed. The views under views/ are route9's. Sign-off
-compares the committed views with the built ones ([[rebuilt]]). Route9's
-whole run started before its views were built and so found none to
-compare, and no run has compared the committed ones since.
+Nothing else is committed. The views under views/ were built from
+route9 and rebuilt byte for byte by the release build. Sign-off compares
+the committed views with the built ones ([[rebuilt]]); on the release
+build it passed 3 of 3.
 
 Outline and pins
 ----------------
@@ -319,8 +323,9 @@ A chain's latency is its flop count in shift cycles. The shift simulation
 of route9's final netlist (tests/scan_shift) passed all 16 chains on these
 lengths and polarities (1,201 bits shifted), and its self-test failed on
 a netlist with chain 5 broken, as it must. The chains are stitched by
-placement, so a new layout brings new lengths, and this table holds for
-route9 only.
+placement, so a new layout brings new lengths. This table holds for
+route9 and for the release build, whose shift simulation read the same
+lengths and polarities.
 
 Pass-through bus
 ----------------
@@ -500,23 +505,31 @@ derate.
 Open items
 ----------
 
-From sign-off on route9 (commit 866753d, without the hold ECO):
+From the release build (commit 38bd36d):
 
-- Slew at SS is over 0.32 ns on 4 pins, by at most 1.7 ps, all on one
-  repair net in the sequencer (u_sequencer/net14963). The hold ECO's
-  shift round, which buffers it, has no complete round yet.
 - The design's own bench catches 25 of 30 mutants against 26 at a
-  release.
-- The committed views have not yet been compared with a rebuild by a
-  whole sign-off run.
+  release (runs/closure_mutants.rst); the extra bench brings the whole
+  check to 27 of 30.
+- Detailed routing peaks at 47.7 GB, above the aim of about 40 GB; a
+  machine of this kind without swap may not hold the rebuild
+  (runs/closure_runtime.rst).
+- The hold ECO (``make -C flow eco``) has never finished its detailed
+  routing on this block and is not part of ``make signoff``; hold is met
+  without it, with +2.1 ps of slack at FF in both modes.
+- The flow's own timing finds no parasitics for two clock nets that the
+  tree stage cloned (STA-1650 on clone_1_u_sequencer/u_pair_gate/u_icg
+  and clonenet_1_u_sequencer/pair_clk); sign-off extracts the layout
+  itself.
+- The IR drop halved between route8 and route9 with the grid unchanged,
+  and the cause is not found.
+- DRC: the deck ran on 112 of the die's 560 windows, and 44,786 markers
+  in 16 rules that stock blocks also break are not judged.
 
 From the views:
 
 - The 16 listed clock-to-output misses on fft_out and apb_prdata[0],
   where the views read 4.5 to 9.0 ps early, and the other outputs over
   10 fF, which are likely to read early too.
-- The committed views are route4's, and the pins have moved since.
-  Route9's views are not committed, and their headers do not name route9.
 - One clock-to-output arc per output, so hold on outputs needs flat
   timing.
 - The BUFx4 inside the input arcs, and no derates.

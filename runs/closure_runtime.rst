@@ -129,3 +129,8 @@ Fixes and what is still open
   and a peak of 47.7 GB in the second pass (48.9 GB resident), with a
   16 GB swap file present but no swap in use at the samples we took.
   The aim of about 40 GB stays missed, and its cause is not found.
+- The release 1.0 build (commit 38bd36d, same settings, from a clean
+  clone) repeated it again: 4,767 s for the stage, the same violation
+  counts after each pass, and a peak of 47,700.86 MB by the router's own
+  line (48.8 GB resident by ``time``) on a 47 GiB machine with the same
+  swap file present. Whether the swap was touched was not logged.

@@ -80,3 +80,38 @@ The shift round ran on route9's database as route9e and found 33 slew
 violations on the extracted wires with its 10 % margin, which it
 buffered, but its detailed routing stopped three times with DRT-1231 and
 wrote no database (runs/route9_lanes3.rst), so the 4 pins stay open.
+
+Final stage's return of SLVT loads (route9f and release 1.0)
+------------------------------------------------------------
+
+The net's loads were part of the cause. The final stage's setup swaps
+had moved 21 of its 56 OA211x2 loads to SLVT, whose A1 input is larger
+(0.486 fF against 0.469 fF in LVT at SS). Commit b2211c6 returns such
+loads to LVT where a slew pin's driver has no stronger twin, and swaps a
+load back, marked, if its return opens a new setup miss. On route9's
+routed database (route9f) and again in the release build from synthesis
+(commit 38bd36d), the slew round returned the 21 loads and swapped none
+back, and setup stayed at +15.1 ps at SS::
+
+    slew_eco_round 1 pins_over 4 swapped 0 taken_back 0 loads_returned_to_lvt 21 loads_swapped_again 0
+    slew_eco_round 2 pins_over 0 swapped 0 taken_back 0 loads_returned_to_lvt 0 loads_swapped_again 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route9
+     - release 1.0
+   * - slew pins over 0.32 ns, sign-off, any corner or mode
+     - 4 at SS, worst 0.3217 ns
+     - 0; worst u_sequencer/_36681_/A1 0.3191 ns at SS, 0.3086 at TT,
+       0.3133 at FF
+   * - SLVT cells
+     - 2,108
+     - 2,087
+
+Sign-off's electrical check passed all 13 items on the release build.
+The margin at SS is 0.9 ps on the worst pin, so a small change to this
+net's loads or wire can bring it back; the hold ECO's shift round, which
+buffers slew on the extracted wires with a 10 % margin, has still not
+finished on this block.

@@ -249,3 +249,14 @@ reports; a dash means the stage was not reached.
      - +2.1 (final stage, FF)
      - -
      - route9_lanes3.rst
+   * - release 1.0
+     - 38bd36d
+     - 3
+     - ``make signoff THREADS=14`` from a clean clone (3 h 25 min), then ``signoff run --release``: the whole run SIGNOFF PASS with 29 checks passing; the release run's verdict in the record
+     - 140,034 (sign-off)
+     - 19,154 (sign-off)
+     - +10.1 (sign-off, SS)
+     - 0.0 (sign-off)
+     - +2.1 (sign-off, FF, both modes)
+     - 0 (first route); router 0 violations
+     - release_1_0.rst

@@ -246,8 +246,8 @@ chains with its self-test, four-state reset), the hand-off views took
 339 s, and the built LEF and SS and FF timing views were byte for byte
 the committed ones. The whole sign-off run passed every check it
 reached except electrical, whose one failing item was the pending slew
-row with nothing left under it; the lock was not applicable in a clone
-outside the project's root. The mutants had not reported when the
+row with nothing left under it; the lock check was not applicable in
+that clone. The mutants had not reported when the
 machine was restarted, which ended the run. The pending row was then
 removed (commit 38bd36d), and the release build of that commit
 (runs/release_1_0.rst) is the whole run of this final stage.

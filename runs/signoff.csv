@@ -13,7 +13,7 @@ dojran_qrd,exceptions,16
 dojran_qrd,hold_slack_ns,0.002126
 dojran_qrd,max_delays_ns,15.889
 dojran_qrd,period_ns,0.889
-dojran_qrd,power_mw,80.437
+dojran_qrd,power_mw,80.4365
 dojran_qrd,setup_slack_ns,0.01014
 dojran_qrd,synth_cells,123411
 dojran_qrd,timed_endpoints,69750

@@ -11,14 +11,15 @@ matrices arrive on a 128-bit AXI4-Stream, results leave on another, APB
 carries configuration and statistics, and a 512-bit bus passes through one
 flop stage.
 
-<img src="runs/img/overview_route9.png" width="480" alt="dojran_qrd, run route9's routed layout with routing hidden: lanes green, coefficient unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage dark green, output packer dark magenta, registers blue; SRAM outlines along the north and south edges, pins on the edges">
+<img src="runs/img/overview_route9.png" width="480" alt="dojran_qrd, the routed layout of release 1.0 with routing hidden: lanes green, coefficient unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage dark green, output packer dark magenta, registers blue; SRAM outlines along the north and south edges, pins on the edges">
 
-Run route9's routed layout (commit 866753d), cells coloured by unit:
-lanes green, coefficient unit yellow, sequencer cyan, unpacker magenta,
-budget red, bus stage dark green (mid-width), output packer dark magenta,
-registers blue. The input and working buffers sit on the north edge, the
-output buffer on the south. Routed and congestion pictures are in
-`runs/img`.
+The routed layout, cells coloured by unit: lanes green, coefficient
+unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage
+dark green (mid-width), output packer dark magenta, registers blue. The
+input and working buffers sit on the north edge, the output buffer on
+the south. The picture was drawn from run route9 (commit 866753d); the
+release 1.0 build drew it again byte for byte. Routed and congestion
+pictures are in `runs/img`.
 
 The design is described in `doc/`: the specification, the interface
 (ports, beat formats, registers), the design review table and the
@@ -26,64 +27,70 @@ integration notes for the chip that takes the block as a hard macro.
 Every run that decided something has a record in `runs/`, listed in
 `runs/index.rst`; `runs/history.rst` keeps the earlier status notes.
 
-## Status
+## Release 1.0
 
-The block is **not signed off**. The latest whole sign-off run is
-route9's (runs/route9_lanes3.rst): commit 866753d rebuilt from a clean
-clone and routed, read through the final stage without the hold ECO. It
-ended SIGNOFF FAIL with 25 checks passing. Setup and hold are met in
-both modes at every corner, and the port registers, clock slew, IR drop,
-DRC, LVS, routing and equivalence pass. What is left:
+Release 1.0 is commit 38bd36d (runs/release_1_0.rst). `make signoff`
+from a clean clone of it rebuilt the block from RTL to GDS in 3 h 25 min
+at 14 threads and ended **SIGNOFF PASS** (29 checks passed; frozen,
+antenna, levels, faults and record not applicable), recorded with
+`--record` in `runs/signoff.csv`. Every own check passed on that build.
 
-- Slew: 4 pins at SS over 0.32 ns by at most 1.7 ps, all on one repair
-  net in the sequencer (pending row).
-- The hold ECO, which would repair that net, has no complete round: on
-  route9's database its shift round buffered 33 slew and 11 hold misses,
-  and its detailed routing then stopped three times on pins without
-  access points (DRT-1231), so we stopped it.
-- The hand-off views under `views/` were built from route9 after that run
-  began, so its rebuilt check found none; they are committed now and no
-  whole run has compared them yet.
-- Mutants at a release: the design's own bench catches 25 of 30 against
-  26 (runs/closure_mutants.rst).
-- Detailed routing peaks at 47.7 GB against an aim of about 40 GB
+`signoff run signoff/dojran_qrd.toml --release` on that build ended
+**SIGNOFF FAIL**: 29 checks passed and one failed, the mutants. At a
+release only the design's own bench counts, and it catches 25 of 30
+mutants over all modules against a bar of 26 (the extra bench's
+stall-gate probe brings the whole check to 27 of 30, which is why the
+whole run passes). So the block is signed off by `make signoff`'s whole
+run, and **not signed off at the release bars**. What else stays open:
+
+- Detailed routing peaks at 47.7 GB against an aim of about 40 GB; a
+  machine of this kind without swap may not hold the rebuild
   (runs/closure_runtime.rst).
+- The hold ECO (`make -C flow eco`) has never finished its detailed
+  routing on this block and is not part of `make signoff`; hold is met
+  without it.
+- The worst slew pin has 0.9 ps of margin at SS.
+- Why the IR drop halved between route8 and route9 with the grid
+  unchanged is not found.
+- The flow's own timing in the final stage has no parasitics on two
+  clock nets that the tree stage cloned (STA-1650); sign-off extracts the
+  layout itself.
 
 The block is one flat level, so `signoff` times the whole layout as one
 level and no timing across levels applies.
 
 ## Targets and results
 
-Each figure names its run and commit. "route9 sign-off" is the whole
-`signoff run --record` on route9's layout (commit 866753d, without the
-hold ECO), whose figures are in `runs/signoff.csv`.
+Each figure names its run and commit. "release build" is `make signoff`
+from a clean clone of commit 38bd36d, whose whole sign-off run is
+recorded in `runs/signoff.csv`.
 
 | target | measured | run, commit |
 |---|---|---|
-| throughput at least 51.0 M pairs/s | 52.52 M pairs/s | route9 sign-off, 866753d (bench) |
-| bit exact with output ready low on a quarter of cycles | bit exact, 52.37 M pairs/s | route9 sign-off, 866753d (bench) |
-| core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | met: +10.1 ps at SS, +146.4 at TT, +203.6 at FF (route8: -35.5 ps on 2 endpoints) | route9 sign-off, 866753d |
-| placed WNS within 5 % of the period (-45 ps) | met: -0.9 ps with ideal clocks | route9 placement, 866753d |
-| hold 8 ps at FF, every mode | met: +2.1 ps at FF in function and shift mode (route8: -2.7 ps in shift) | route9 sign-off, 866753d |
-| placed cells within 244,000 (twice the planned 122,000 at LANES = 3) | met: 140,034 (plan 122,000) | size check and route9 sign-off, 866753d |
-| die at most 55,800 um^2, outline fixed at RTL freeze | 279.396 x 198.720 um, 55,521.6 um^2; utilization 53.15 % at floorplan, 59.4 % final | route9 sign-off, 866753d; floorplan check, 866753d |
+| throughput at least 51.0 M pairs/s | 52.52 M pairs/s | release build, 38bd36d (bench) |
+| bit exact with output ready low on a quarter of cycles | bit exact, ready low on 25.4 % of cycles, 52.37 M pairs/s | release build, 38bd36d (bench run test=ready) |
+| core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | met: +10.1 ps at SS, +146.4 at TT, +204.8 at FF | release build, 38bd36d |
+| placed WNS within 5 % of the period (-45 ps) | met: -0.9 ps with ideal clocks | release build, 38bd36d (placement) |
+| hold 8 ps at FF, every mode | met: +2.1 ps at FF in function and shift mode | release build, 38bd36d |
+| placed cells within 244,000 (twice the planned 122,000 at LANES = 3) | met: 140,034 (plan 122,000) | size check, release build, 38bd36d |
+| die at most 55,800 um^2, outline fixed at RTL freeze | 279.396 x 198.720 um, 55,521.6 um^2; utilization 53.15 % at floorplan, 59.4 % final | release build, 38bd36d (sign-off; floorplan check) |
 | LANES within 3 to 5 | 3 | syn1, 9f243a7 |
-| pin sides, macro orientation, signal layers M2 to M7, power on M7 to M9 | floorplan check passes on the final database and on CI's global placement | route9, 866753d; CI, 3347ff5 |
-| SLVT at most 28 % of cells | 1.51 % (2,108 of 140,034) | shares check on route9, 866753d |
-| full scan, 16 chains balanced to one flop | 16,001 scan flops in chains of 1,000 and 1,001; the final netlist passes the shift simulation through all 16 | scan shift on route9, 866753d |
-| at least 85 % of flops behind clock gates | 93.78 % (15,015 of 16,011) | shares check on route9, 866753d |
-| one flop on the 512-bit bus, flops at mid-width | 513 of 513 bits through exactly one flop; the bus stage in a 16 um region at mid-width | bus check on route9, 866753d |
-| clock-pin slew 60 ps at TT, port registers within 44.5 ps of the mean | met: 33.4 ps; port registers 30.9 / 27.0 / 25.0 ps at SS / TT / FF, 0 of 926 over | route9 sign-off, 866753d |
-| static IR drop at most 3 % | met: VDD 1.40 %, VSS 1.47 % at 80.4 mW | route9 sign-off, 866753d |
-| slew, capacitance, port buffers | **missed**: 4 pins at SS up to 0.3217 ns against 0.32 ns, on one net; no capacitance over; every switching port buffered | route9 sign-off, 866753d |
-| routing clean, DRC, LVS | pass: router 0 violations; the kit's deck on 112 of 560 windows, 44,786 markers in 16 rules that stock blocks also break, not judged | route9 sign-off, 866753d |
-| LANES = 3, 4, 5 at 128/L and 64/L lane cycles per exact and update | pass, bit exact: exact 41.600 / 32.000 / 25.750 (the check allows 25.85 at LANES 5; 28.363 before step reads went first), update 21.337 / 16.000 / 12.800 | lane check in CI from a clean clone, 2c32f60 (RTL of 866753d) |
-| mutants: 26 of 30 over all modules, 14 of 20 in control | met with the extra bench: 27 of 30 and 20 of 20. The design's own bench alone: 25 of 30 (**missed at a release**) and 17 of 20 | route9 sign-off, 866753d (mutants) |
-| coverage of lines and branches at least 90 % | 100 % and 99.49 % | route9 sign-off, 866753d (coverage) |
-| no control output unknown after reset (four-state) | passes | reset_x on route9, 866753d |
-| final netlist equal to the RTL | equivalence (16,011 registers) and the RTL match pass; 7 of 51,164 compare points rest on random cycles | route9 sign-off, 866753d |
-| detailed routing within two hours and about 40 GB | time met: 4,855 s at 14 threads; memory **missed**: 47.7 GB peak | route9, 866753d |
-| CI within 20 minutes | met: 9.8 minutes (587 s) at the default of every core (15 threads) on an otherwise idle machine | CI from a clean clone with an empty HOME, 3347ff5 (runs/ci.rst) |
+| pin sides, macro orientation, signal layers M2 to M7, power on M7 to M9 | floorplan check passes on the final database and on CI's global placement | release build, 38bd36d; CI, 38bd36d |
+| SLVT at most 28 % of cells | 1.49 % (2,087 of 140,034) | shares check, release build, 38bd36d |
+| full scan, 16 chains balanced to one flop | 16,001 scan flops in chains of 1,000 and 1,001; the final netlist passes the shift simulation through all 16 | scan shift, release build, 38bd36d |
+| at least 85 % of flops behind clock gates | 93.78 % (15,015 of 16,011) | shares check on the final database, release build, 38bd36d |
+| one flop on the 512-bit bus, flops at mid-width | 513 of 513 bits through exactly one flop; the bus stage in a 16 um region at mid-width | bus check, release build, 38bd36d |
+| clock-pin slew 60 ps at TT, port registers within 44.5 ps of the mean | met: 33.4 ps; port registers 30.9 / 27.0 / 25.0 ps at SS / TT / FF, 0 of 926 over | release build, 38bd36d |
+| static IR drop at most 3 % | met: VDD 1.40 %, VSS 1.47 % at 80.4 mW | release build, 38bd36d |
+| slew 0.32 ns, capacitance, port buffers | met: 0 pins over, worst 0.3191 ns at SS (route9: 4 pins up to 0.3217 ns); no capacitance over; every switching port buffered | release build, 38bd36d |
+| routing clean, DRC, LVS | pass: router 0 violations; the kit's deck on 112 of 560 windows, 44,786 markers in 16 rules that stock blocks also break, not judged | release build, 38bd36d |
+| LANES = 3, 4, 5 at 128/L and 64/L lane cycles per exact and update | pass, bit exact: exact 41.600 / 32.000 / 25.750 (the check allows 25.85 at LANES 5; 28.363 before step reads went first), update 21.337 / 16.000 / 12.800 | lane check in CI from a clean clone, 2c32f60 (RTL of 38bd36d) |
+| mutants: 26 of 30 over all modules, 14 of 20 in control | met with the extra bench: 27 of 30 and 20 of 20. The design's own bench alone: 25 of 30 (**missed at a release**) and 17 of 20 | release build, 38bd36d (mutants) |
+| coverage of lines and branches at least 90 % | 100 % and 99.49 % | release build, 38bd36d (coverage) |
+| no control output unknown after reset (four-state) | passes | reset_x, release build, 38bd36d |
+| final netlist equal to the RTL | equivalence (16,011 registers) and the RTL match pass; 7 of 51,164 compare points rest on random cycles | release build, 38bd36d |
+| detailed routing within two hours and about 40 GB | time met: 4,767 s at 14 threads; memory **missed**: 47.7 GB peak | release build, 38bd36d |
+| CI within 20 minutes | met: 9.8 minutes (587 s) at the default of every core (15 threads) on an otherwise idle machine; 38bd36d passed in 41.2 minutes at 2 threads beside the release build | CI from a clean clone with an empty HOME, 3347ff5 and 38bd36d (runs/ci.rst) |
 
 The cell ceiling and the die area are the specification's limits. Timing
 through the SRAMs rests on the typical-only view of fakeram7_64x256 with a
@@ -141,9 +148,10 @@ committed under `views/`, and sign-off compares them with the built ones.
 
 Detailed routing runs at 14 threads (`ROUTE_THREADS`), the other stages
 at `THREADS` (8 unless given, outside CI); a rebuild repeats a run's
-figures only at the same counts. Route9's detailed routing peaked at
-47.7 GB on a 47 GB machine with a 16 GB swap file that is not part of the
-project.
+figures only at the same counts. The release build's detailed routing peaked at
+47.7 GB (48.8 GB resident) on a 47 GiB machine with a 16 GB swap file that
+is not part of the project; a machine of this kind without swap may not
+hold it.
 
 Required tools, used where the machine installs them: `signoff` (the
 project's sign-off command; only its SIGNOFF PASS signs the block off),
