@@ -48,6 +48,15 @@ background (synthesis 229 s, floorplan, scan swap and power grid 93 s,
 global placement 93 s, then the checks and ``signoff run --early``)
 ended 55 s after the last of them.
 
+From a clean clone of commit e0e34f3 (the release record; RTL, flow and
+checks as in 38bd36d) with an empty HOME, at the default budget (15
+threads) on an otherwise idle machine, CI passed all 11 steps in 10.4
+minutes (625 s): model 7 s, cases 6 s, bench 33 s, coverage 36 s,
+mutants 201 s, stall_gate 115 s, reset_x 9 s, lanes 155 s, size
+self-test 1 s, and the flow in the background (450 s through global
+placement with its checks, then 175 s of ``signoff run --early``), which
+ended 62 s after the last of them.
+
 From a clean clone of commit 38bd36d with an empty HOME, at THREADS=2
 (one thread for the flow, one for the simulations) while the release
 build's 14-thread flow shared the machine, CI passed all 11 steps in

@@ -90,7 +90,7 @@ recorded in `runs/signoff.csv`.
 | no control output unknown after reset (four-state) | passes | reset_x, release build, 38bd36d |
 | final netlist equal to the RTL | equivalence (16,011 registers) and the RTL match pass; 7 of 51,164 compare points rest on random cycles | release build, 38bd36d |
 | detailed routing within two hours and about 40 GB | time met: 4,767 s at 14 threads; memory **missed**: 47.7 GB peak | release build, 38bd36d |
-| CI within 20 minutes | met: 9.8 minutes (587 s) at the default of every core (15 threads) on an otherwise idle machine; 38bd36d passed in 41.2 minutes at 2 threads beside the release build | CI from a clean clone with an empty HOME, 3347ff5 and 38bd36d (runs/ci.rst) |
+| CI within 20 minutes | met: 10.4 minutes (625 s) at the default of every core (15 threads) on an otherwise idle machine | CI from a clean clone with an empty HOME, e0e34f3 (the release record on 38bd36d; runs/ci.rst) |
 
 The cell ceiling and the die area are the specification's limits. Timing
 through the SRAMs rests on the typical-only view of fakeram7_64x256 with a
