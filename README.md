@@ -85,7 +85,7 @@ recorded in `runs/signoff.csv`.
 | slew 0.32 ns, capacitance, port buffers | met: 0 pins over, worst 0.3191 ns at SS (route9: 4 pins up to 0.3217 ns); no capacitance over; every switching port buffered | release build, 38bd36d |
 | routing clean, DRC, LVS | pass: router 0 violations; the kit's deck on 112 of 560 windows, 44,786 markers in 16 rules that stock blocks also break, not judged | release build, 38bd36d |
 | LANES = 3, 4, 5 at 128/L and 64/L lane cycles per exact and update | pass, bit exact: exact 41.600 / 32.000 / 25.750 (the check allows 25.85 at LANES 5; 28.363 before step reads went first), update 21.337 / 16.000 / 12.800 | lane check in CI from a clean clone, 2c32f60 (RTL of 38bd36d) |
-| mutants: 26 of 30 over all modules, 14 of 20 in control | met with the extra bench: 27 of 30 and 20 of 20. The design's own bench alone: 25 of 30 (**missed at a release**) and 17 of 20 | release build, 38bd36d (mutants) |
+| mutants: 26 of 30 over all modules, 14 of 20 in control | met with the extra bench: 27 of 30 and 20 of 20 (whole run). The design's own bench alone, in the release run: 25 of 30 (**missed at a release**) and 18 of 20 (2 others proved equivalent) | release build, 38bd36d (whole run; release run) |
 | coverage of lines and branches at least 90 % | 100 % and 99.49 % | release build, 38bd36d (coverage) |
 | no control output unknown after reset (four-state) | passes | reset_x, release build, 38bd36d |
 | final netlist equal to the RTL | equivalence (16,011 registers) and the RTL match pass; 7 of 51,164 compare points rest on random cycles | release build, 38bd36d |
