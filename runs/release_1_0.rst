@@ -185,7 +185,8 @@ the own checks of the same build:
      - 27 of 30 (90 %) and 20 of 20 in control
    * - mutants, the design's own bench alone (binds at a release)
      - 25 of 30 (83.3 %) against 85 %, and 17 of 20 (85 %) in control
-       against 70 %
+       against 70 %, by the whole run's notes; the release run read 25 of
+       30 and 18 of 20 in control (2 others proved equivalent there)
 
 The hand-off views built by this run's ``make handoff`` (LEF, SS and FF
 Liberty) are byte for byte the committed ones under views/, sign-off's
