@@ -182,8 +182,11 @@ module qrd_in_unpack (
 
   // FLOW CONTROL
   // tready is registered, so it must also cover the beat transferred in this cycle. When that beat
-  // is beat 8, the next one starts a new pair and needs a record of its own; this one-bit term
-  // reads the handshake directly so that beat 8 itself is never held off.
+  // is beat 8 with tlast and without tuser, it completes the pair, and the next beat starts a new
+  // pair that needs a record of its own; this term reads the handshake directly so that beat 8
+  // itself is never held off. A beat 8 without tlast starts a discard and one with tuser restarts
+  // the pair: either keeps the record it holds for the pair that follows, so the next beat needs
+  // none.
 
   logic tready_d;
   logic may_claim;
@@ -192,7 +195,8 @@ module qrd_in_unpack (
   logic ib0_ok;
 
   always_comb begin
-    may_claim  = !owned_d || (mode_d == MODE_PAIR && index_d == 4'd8 && transfer);
+    may_claim  = !owned_d || (mode_d == MODE_PAIR && index_d == 4'd8 && transfer &&
+                              s_axis_tlast && !s_axis_tuser);
     record_ok  = !may_claim || ({5'd0, claimed_d} < ib_free_count);
     // IB1 reuses the write register, so beat 6 must not arrive before IB0 has left
     near_beat6 = mode_d == MODE_PAIR && (index_d == 4'd5 || index_d == 4'd6);
