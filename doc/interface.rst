@@ -288,8 +288,9 @@ Registers
 The APB slave works on pclk with a 12-bit byte address. Accesses must be
 word aligned; paddr[1:0] other than 0 completes with apb_pslverr. Every
 access waits for the core domain and takes a few pclk cycles (6 with clk
-at 0.889 ns, at most 10 when a reset meets the access); apb_pready ends it,
-with apb_prdata for a read.
+at 0.889 ns, at most 10 when a core reset asserts during the access or
+ended less than three pclk cycles before it); apb_pready ends it, with
+apb_prdata for a read.
 
 .. list-table::
    :header-rows: 1
@@ -309,13 +310,17 @@ with apb_prdata for a read.
      - RW
      - 0
      - [0] RELOAD: load theta, mu^ and sigma^ from the INIT registers at
-       the next symbol start; reads 1 until that symbol start clears it
+       the next symbol start; reads 1 until that symbol start clears it,
+       and writing 0 before that start cancels it
    * - 0x008
      - STATUS
      - RO
      - 0
      - [0] engine busy, [14:8] committed pairs in the input buffer,
-       [22:16] reserved output slots
+       [22:16] reserved output slots. The engine is busy while a dispatched
+       pair has not yet been written to the output buffer. Pairs and sets
+       waiting in the buffers do not count, so with 64 pairs in the input
+       buffer and 64 sets in the output buffer STATUS reads 0x00404000.
    * - 0x00C
      - LANES
      - RO
@@ -429,9 +434,10 @@ Where requests meet
      - the new value acts from the next symbol start
    * - APB access while the core is in reset, or when the core reset
        asserts during it
-     - apb_pslverr = 1, apb_prdata = 0, and no effect; if the reset has
-       already ended when the request reaches the core, the access
-       completes normally after the reset
+     - apb_pslverr = 1, apb_prdata = 0, and no effect. An access completes
+       normally if rst_n rose before the end of its setup phase, and fails
+       as above if rst_n is still low one pclk cycle later. In between,
+       either outcome can occur.
    * - presetn during an access
      - the access is abandoned; a write whose request had reached the core
        may or may not take effect
@@ -450,3 +456,6 @@ Where requests meet
      - the write-back goes first; a read and a write never share a cycle
    * - two results finishing in the same cycle
      - both are kept; they leave in input order
+   * - an update and exact steps waiting for the lanes
+     - the steps go first, and the update, with every result behind it,
+       can wait until all 64 output slots are reserved

@@ -325,6 +325,13 @@ coefficients and operands of the current and the next step are broadcast to
 all lanes, and each lane selects its own a, b, u and v by the operation
 index that it holds.
 
+Exact steps have priority at the lanes, and an update's operations fill the
+lane cycles that no step can use. An update followed by a long run of
+exacts can therefore wait until dispatch stops for want of output slots.
+Results leave in input order, so every result behind the update waits with
+it and m_axis falls silent meanwhile. The lanes keep working on exact steps
+through the wait, and throughput holds.
+
 The Givens loop runs from a working-buffer read through pivot extraction,
 norms, inverse square root, coefficients, broadcast, the element operation
 and write-back. Its stages are tabulated below. With span = ceil(16/LANES),
@@ -410,9 +417,11 @@ LANES = 5.
 Latency of a lone pair
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A pair that arrives with the engine idle and m_axis_tready high has a fixed
-latency, counted from the clk edge that takes its beat 8 to the edge that
-takes its result beat 0.
+A pair that arrives with the engine idle, its beats on consecutive cycles
+and m_axis_tready high has the latency below, counted from the clk edge that
+takes its beat 8 to the edge that takes its result beat 0. Each idle cycle
+after beat 5 takes one cycle off, two at most, so at LANES = 3 an update
+takes 44, 43 or 42 cycles and an exact 212, 211 or 210.
 
 .. list-table::
    :header-rows: 1
@@ -433,10 +442,11 @@ takes its result beat 0.
      - 196
      - 196
 
-Both kinds are dispatched 7 cycles after beat 8. An update issues its
-operations from the fourth cycle after dispatch, over ceil(64/LANES)
-cycles, and its result set is written to the output buffer 8 cycles after
-the last issue.
+Both kinds are dispatched 7 cycles after beat 8. Two of those cycles are
+spent waiting for the distance, which reaches the budget unit 6 cycles
+after beat 5. An update issues its operations from the fourth cycle after
+dispatch, over ceil(64/LANES) cycles, and its result set is written to the
+output buffer 8 cycles after the last issue.
 
 An exact is written into the working buffer in the third and fourth cycles
 after dispatch and reads its first step in the fifth. A lone context reads
@@ -519,8 +529,8 @@ but if theta were late the decision of that pair would wait for it.
 
 theta, mu^ and sigma^ carry over from one symbol to the next. They are
 loaded from THETA_INIT, MU_INIT and SIGMA_INIT at the first symbol start
-after a core reset and at the first symbol start after CTRL.RELOAD is
-written; a threshold still pending at a symbol start is dropped.
+after a core reset and at the first symbol start after 1 is written to
+CTRL.RELOAD; a threshold still pending at a symbol start is dropped.
 
 Special cases
 ~~~~~~~~~~~~~
@@ -572,8 +582,9 @@ contexts and the pair in the unpacker).
   input buffer holds, so the source is never held off.
 
 The bench checks that no pair of a changing channel is delayed by more
-than D + 200 cycles, the 200 covering the latency from the last beat to
-dispatch, and no pair of a static channel by more than 200 cycles.
+than max(D, 0) + 200 cycles, the 200 covering the latency from the last beat
+to dispatch, and no pair of a static channel by more than 200 cycles. D is
+negative at LANES = 3 and 5, where no pair is held off.
 
 Flow control and stall
 ----------------------
@@ -681,7 +692,8 @@ APB reset alone
   low. An access in flight is abandoned on the APB side; if its request had
   already crossed, the core completes that one register access, so a write
   may or may not take effect. The core domain and the data path run on
-  undisturbed.
+  undisturbed. pclk may be stopped while presetn is low, because the core
+  domain does not need it.
 
 Modes are ``func`` and ``shift`` (scan shift). In shift, scan_mode = 1 and
 scan_en = 1, core_clk runs at 10 ns and ``qrd_clock_mux`` puts the APB
