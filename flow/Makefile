@@ -71,7 +71,7 @@ export FLOW_HOME PLATFORM_DIR NUM_THREADS RESULTS REPORTS LOGS DIE_AREA CORE_ARE
 
 SCRIPT_LIB := scripts/setup.tcl scripts/checks.tcl
 
-.PHONY: route-memory-trial image-final all cts grt route eco eco-shift final gds final-checks floorplan-final shares-final size bus clocks image shares synth synth-timing floorplan place ci-flow check-floorplan early clean FORCE
+.PHONY: route-memory-trial image-final all cts grt route eco eco-shift final gds final-checks floorplan-final shares-final size bus clocks image shares synth synth-timing floorplan place ci-flow check-floorplan chain-self-test early clean FORCE
 all: gds
 
 synth: $(RESULTS)/1_synth.v $(REPORTS)/cells_by_unit.txt
@@ -106,9 +106,9 @@ image-final: $(RESULTS)/6_final.odb $(RESULTS)/5_1_grt.odb
 	test -s $(REPORTS)/final.png && test -s $(REPORTS)/congestion.png && test -s $(REPORTS)/overview.png
 
 # CI stops after global placement and judges that database; repair and legalization run in the full flow.
-ci-flow: $(RESULTS)/3_1_ci_place.odb $(RESULTS)/2_1_floorplan.odb
-	@for stage in 1_synth 2_1_floorplan 2_2_scan 2_3_pdn 3_1_ci_place; do echo "$$stage: $$(cat $(LOGS)/$$stage.time)"; done
-	PLACED_DB=$(RESULTS)/3_1_ci_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_global.log
+ci-flow: $(RESULTS)/3_1_ci_scan.odb $(RESULTS)/2_1_floorplan.odb
+	@for stage in 1_synth 2_1_floorplan 2_2_scan 2_3_pdn 3_1_ci_place 3_1_ci_scan; do echo "$$stage: $$(cat $(LOGS)/$$stage.time)"; done
+	PLACED_DB=$(RESULTS)/3_1_ci_scan.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_global.log
 	SHARES_DB=$(RESULTS)/3_1_ci_place.odb $(OPENROAD) scripts/check_shares.tcl > $(LOGS)/shares_global.log 2>&1 || { tail -5 $(LOGS)/shares_global.log; exit 1; }
 	tail -3 $(LOGS)/shares_global.log
 
@@ -117,14 +117,26 @@ shares: $(RESULTS)/3_place.odb
 	SHARES_DB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_shares.tcl > $(LOGS)/shares.log 2>&1 || { tail -5 $(LOGS)/shares.log; exit 1; }
 	tail -3 $(LOGS)/shares.log
 
-check-floorplan: $(RESULTS)/3_place.odb $(RESULTS)/2_1_floorplan.odb
-	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+check-floorplan: $(RESULTS)/3_4_scan.odb $(RESULTS)/2_1_floorplan.odb
+	PLACED_DB=$(RESULTS)/3_4_scan.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # Own checks on the final database: outline, pins and chains, shares, size, the bus stage and the clock trees
 final-checks: floorplan-final shares-final size bus clocks
 
 floorplan-final: $(RESULTS)/6_final.odb
 	PLACED_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log
+
+# The floorplan check's chain comparison on plain lists of chain lengths, without a layout run. The list
+# with one chain two flops longer than another must fail on balance alone, the list of 1,000 and 1,001 pass.
+CHAIN_LISTS := $(ROOT)/tests/cases
+chain-self-test:
+	@mkdir -p $(LOGS)
+	! SCAN_CHAIN_LENGTHS=$(CHAIN_LISTS)/scan_chains_unbalanced.txt $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/chain_self_test_unbalanced.log 2>&1
+	grep -q "^FAIL  chains balanced to one flop" $(LOGS)/chain_self_test_unbalanced.log
+	grep -q "^CHAIN LIST CHECK FAILED: 1 " $(LOGS)/chain_self_test_unbalanced.log
+	SCAN_CHAIN_LENGTHS=$(CHAIN_LISTS)/scan_chains_balanced.txt $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/chain_self_test_balanced.log 2>&1 \
+		|| { tail -5 $(LOGS)/chain_self_test_balanced.log; exit 1; }
+	@grep -h -e "chains" -e "CHAIN LIST" $(LOGS)/chain_self_test_unbalanced.log $(LOGS)/chain_self_test_balanced.log
 
 shares-final: $(RESULTS)/6_final.odb
 	SHARES_DB=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_shares.tcl > $(LOGS)/shares_final.log 2>&1 || { tail -5 $(LOGS)/shares_final.log; exit 1; }
@@ -220,6 +232,18 @@ $(RESULTS)/3_1_ci_place.odb: $(STAMPS)/ci_place.hash
 	sed -e 's/^$(CI_PLACE_PASS)$$/global_placement -density $$density $(CI_PLACE_MODES)/' \
 		-e '/^write_stage 3_1_global_place$$/{s//write_stage 3_1_ci_place/;q}' scripts/place.tcl > $(BUILD)/ci_place.tcl
 	$(TIME) -o $(LOGS)/3_1_ci_place.time $(OPENROAD) $(BUILD)/ci_place.tcl > $(LOGS)/3_1_ci_place.log 2>&1 || { tail -20 $(LOGS)/3_1_ci_place.log; exit 1; }
+
+# CI's global placement stitched as the flow stitches 3_place, so that the floorplan check traces real
+# chains. Its database, netlist and chain lists take names of their own.
+$(RESULTS)/3_1_ci_scan.odb: $(RESULTS)/3_1_ci_place.odb scripts/scan_stitch.tcl $(SCRIPT_LIB)
+	for line in 'read_db $$results/3_place.odb' 'write_stage 3_4_scan' 'write_verilog $$results/3_4_scan.v'; do \
+		test "$$(grep -cx "$$line" scripts/scan_stitch.tcl)" = 1 || { echo "scripts/scan_stitch.tcl has no single '$$line'"; exit 1; }; \
+	done
+	sed -e 's|^read_db $$results/3_place.odb$$|read_db $$results/3_1_ci_place.odb|' \
+		-e 's|^write_stage 3_4_scan$$|write_stage 3_1_ci_scan|' \
+		-e 's|^write_verilog $$results/3_4_scan.v$$|write_verilog $$results/3_1_ci_scan.v|' \
+		-e 's|/scan_chains.txt|/ci_scan_chains.txt|g' scripts/scan_stitch.tcl > $(BUILD)/ci_scan.tcl
+	$(TIME) -o $(LOGS)/3_1_ci_scan.time $(OPENROAD) $(BUILD)/ci_scan.tcl > $(LOGS)/3_1_ci_scan.log 2>&1 || { tail -20 $(LOGS)/3_1_ci_scan.log; exit 1; }
 
 SCAN_STITCH_INPUTS := $(RESULTS)/3_place.odb scripts/scan_stitch.tcl $(SCRIPT_LIB)
 $(STAMPS)/scan_stitch.hash: FORCE $(SCAN_STITCH_INPUTS)

@@ -51,6 +51,7 @@ step stall_gate make stall-gate
 step reset_x make reset-x
 step lanes make lanes
 step size_self_test make size-self-test
+step chain_self_test make chain-self-test
 step flow_and_early flow_steps
 
 summary

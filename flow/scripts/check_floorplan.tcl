@@ -10,6 +10,58 @@ proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
+# CHAIN LENGTHS
+# A dict from chain index to its count of scan flops, traced from the database or read from a list.
+proc compare_chains {lengths} {
+  set planned [setting SCAN_CHAINS 0]
+  verdict [expr {[dict size $lengths] == $planned}] "[dict size $lengths] complete chains ($planned planned)"
+  if {![dict size $lengths]} {
+    verdict 0 "no chain lengths to compare"
+    return
+  }
+  set shortest ""
+  set longest ""
+  dict for {chain length} $lengths {
+    if {$shortest eq "" || $length < [dict get $lengths $shortest]} {
+      set shortest $chain
+    }
+    if {$longest eq "" || $length > [dict get $lengths $longest]} {
+      set longest $chain
+    }
+  }
+  set low [dict get $lengths $shortest]
+  set high [dict get $lengths $longest]
+  verdict [expr {$high - $low <= 1}] "chains balanced to one flop: shortest $low flops (chain $shortest), longest $high (chain $longest)"
+  puts "      chain lengths [lmap {chain length} $lengths {string cat $chain : $length}]"
+}
+
+# CHAIN LIST
+# SCAN_CHAIN_LENGTHS names a file with one chain length a line, chain 0 first. Those lengths are
+# compared instead of the traced ones, and no database is read.
+if {[info exists ::env(SCAN_CHAIN_LENGTHS)]} {
+  set list $::env(SCAN_CHAIN_LENGTHS)
+  set lengths [dict create]
+  if {[catch {open $list} channel]} {
+    verdict 0 "chain list $list cannot be read"
+  } else {
+    set line_number 0
+    foreach line [split [read $channel] \n] {
+      incr line_number
+      set line [string trim $line]
+      if {$line eq ""} continue
+      if {![string is digit $line]} {
+        verdict 0 "line $line_number of $list is not a chain length: $line"
+        continue
+      }
+      dict set lengths [dict size $lengths] [scan $line %d]
+    }
+    close $channel
+  }
+  compare_chains $lengths
+  puts "[expr {$failures ? "CHAIN LIST CHECK FAILED: $failures" : "chain list check passed"}] ($list, no database read)"
+  exit [expr {$failures ? 1 : 0}]
+}
+
 # UTILIZATION AT FLOORPLAN
 # The floorplan database holds exactly the synthesized netlist, so it gives the starting utilization.
 set floorplan_db [odb::dbDatabase_create]
@@ -25,7 +77,7 @@ puts [format "      utilization at floorplan %.2f %%" [expr {100 * $area / (doub
 
 # OUTLINE
 # The placed die and core must be exactly the flow's fixed outline.
-read_db [setting PLACED_DB $results/3_place.odb]
+read_db [setting PLACED_DB $results/3_4_scan.odb]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -216,13 +268,13 @@ verdict [expr {$grid_layers eq {M1 M2 M5 M6 M7 M8 M9}}] "power grid layers: $gri
 set chains [setting SCAN_CHAINS 0]
 verdict [expr {$chains == 16}] "scan chains planned: $chains"
 verdict [expr {[llength [get_ports scan_in*]] == $chains && [llength [get_ports scan_out*]] == $chains}] "scan_in and scan_out ports: [llength [get_ports scan_in*]] and [llength [get_ports scan_out*]]"
-set scan 0
+set scan_flops {}
 set plain {}
 set enable_open 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
-    incr scan
+    lappend scan_flops $inst
     if {[[$inst findITerm SE] getNet] eq "NULL"} {
       incr enable_open
     }
@@ -230,10 +282,122 @@ foreach inst [$block getInsts] {
     lappend plain [$inst getName]
   }
 }
+set scan [llength $scan_flops]
 verdict [expr {$scan > 0 && ![llength $plain]}] "flops on scan: $scan scan flops, [llength $plain] plain flops without reset [lrange $plain 0 3]"
 verdict [expr {!$enable_open}] "every scan flop has its scan enable connected ($enable_open open)"
-set lengths [list [expr {$scan / $chains}] [expr {($scan + $chains - 1) / $chains}]]
-verdict [expr {[lindex $lengths 1] - [lindex $lengths 0] <= 1}] "16 chains balanced to one flop: lengths [lindex $lengths 0] to [lindex $lengths 1]"
+
+# CHAIN TRACE
+# Each chain is followed from scan_in[i] through the SI pins of its flops to scan_out[i]. Cells with
+# one input and one output are passed through, because repair, hold fixing and the port buffers put
+# buffers and inverters on the scan path. Other loads of a flop's QN belong to its function.
+set trace_start [clock milliseconds]
+set repeaters [dict create]
+proc scan_loads {net} {
+  set loads {}
+  set seen [dict create]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^scan_out\[\d+\]$} [$bterm getName]]} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [$master getName]]} {
+        lappend loads [list flop $inst]
+        continue
+      }
+      if {![dict exists $::repeaters $master]} {
+        set inputs 0
+        set outputs {}
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getSigType] in {POWER GROUND}} continue
+          if {[$mterm getIoType] eq "INPUT"} {
+            incr inputs
+          } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            lappend outputs [$mterm getName]
+          }
+        }
+        dict set ::repeaters $master [expr {$inputs == 1 && [llength $outputs] == 1 ? [lindex $outputs 0] : ""}]
+      }
+      set output [dict get $::repeaters $master]
+      if {$output ne ""} {
+        lappend queue [[$inst findITerm $output] getNet]
+      }
+    }
+  }
+  return $loads
+}
+
+proc load_name {load} {
+  lassign $load kind object
+  return [expr {$kind eq "port" ? $object : "[$object getName]/SI"}]
+}
+
+set on_chain [dict create]
+set lengths [dict create]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL"} {
+    verdict 0 "chain $chain has no scan_in port"
+    continue
+  }
+  set net [$port getNet]
+  set here [$port getName]
+  set length 0
+  set problem ""
+  while {$problem eq ""} {
+    set loads [scan_loads $net]
+    if {![llength $loads]} {
+      set problem "breaks after $here, which reaches no SI pin and no scan_out"
+      break
+    }
+    if {[llength $loads] > 1} {
+      set problem "forks after $here to [llength $loads] loads: [join [lmap load [lrange $loads 0 3] {load_name $load}] {, }]"
+      break
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "port"} {
+      if {$object eq "scan_out\[$chain\]"} {
+        dict set lengths $chain $length
+        break
+      }
+      set problem "ends at $object after $length flops"
+    } elseif {[dict exists $on_chain $object]} {
+      set other [dict get $on_chain $object]
+      set problem [expr {$other == $chain ? "loops back to [$object getName] after $length flops" : "runs into chain $other at [$object getName], which would be on both"}]
+    } else {
+      dict set on_chain $object $chain
+      incr length
+      set here [$object getName]
+      set net [[$object findITerm QN] getNet]
+    }
+  }
+  if {$problem ne ""} {
+    verdict 0 "chain $chain $problem"
+  }
+}
+
+set off_chain [lmap flop $scan_flops {expr {[dict exists $on_chain $flop] ? [continue] : $flop}}]
+verdict [expr {![llength $off_chain]}] "scan flops on a chain: [dict size $on_chain] of $scan, [llength $off_chain] on none [lmap flop [lrange $off_chain 0 3] {$flop getName}]"
+set own_output 0
+foreach flop $off_chain {
+  set si [[$flop findITerm SI] getNet]
+  if {$si ne "NULL" && $si eq [[$flop findITerm QN] getNet]} {
+    incr own_output
+  }
+}
+if {$own_output} {
+  puts "      $own_output scan flops take SI from their own QN, as the scan swap leaves them before stitching"
+}
+puts [format "      chain trace %.1f s" [expr {([clock milliseconds] - $trace_start) / 1000.0}]]
+compare_chains $lengths
 
 puts "[expr {$failures ? "FLOORPLAN CHECK FAILED: $failures" : "floorplan check passed"}]"
 exit [expr {$failures ? 1 : 0}]
