@@ -71,7 +71,8 @@
       "+verilator+rand+reset+2 +verilator+seed+9 +test=protocol +seed=9",
       "+test=apb +seed=4",
       "+test=bus +seed=11",
-      "+test=lone"
+      "+test=lone",
+      "+test=discard"
     ]
   },
   "spec": "doc/specification.rst",

@@ -426,8 +426,45 @@ def case_lone(rng, lanes):
     return [case]
 
 
+# With the output held, the first of these pairs waits in the packer's set register, the next 64
+# take the output slots and the rest take 63 of the 64 input-buffer records. The pairs that
+# follow are received into the last free record.
+DISCARD_FILL = 128
+
+
+def case_discard(rng, lanes):
+    case = Case("discard", lanes, config(pairs_per_symbol=256, theta_init=2600, mu_init=2300,
+                                         sigma_init=3500))
+    channel = ArChannel(rng, change=0.0025, spread=1.1)
+    symbol_of(case, channel, DISCARD_FILL)
+
+    # beat 8 without tlast, then a discard up to the next tlast
+    case.broken_pair(channel.next())
+    case.junk(rng, 3)
+    case.junk(rng, 1, tlast_last=True)
+
+    # eight beats, then a tuser in place of beat 8
+    case.broken_pair(channel.next(), cut=8)
+    symbol_of(case, channel, 8)
+    assert case.stream.stats.dropped == 2
+    return [case]
+
+
+def case_workload_static(rng, lanes):
+    # The workload of the static channel (H_prev = H_new), with the same registers
+    case = Case("workload_static", lanes, config(theta_init=0, mu_init=2300, sigma_init=3500))
+    h_static = ArChannel(rng).matrix()
+    for _ in range(2):
+        for n in range(1638):
+            case.pair(h_static, sym_start=n == 0, h_prev=h_static)
+    window = case.stream.results[100:1738]
+    case.window_cycles = sum(128 if r.decision.exact else 64 for r in window) / lanes
+    return [case]
+
+
+# New cases go at the end, because a case's random stream follows from its place in the list.
 CASES = [case_workload, case_ready, case_reset, case_steady, case_directed, case_subint,
-         case_protocol, case_rate, case_stall, case_lone]
+         case_protocol, case_rate, case_stall, case_lone, case_discard, case_workload_static]
 
 
 def main():

@@ -362,6 +362,33 @@ module qrd_bench (
     in_next <= next;
   end
 
+  // READY THROUGH A DISCARD
+  // The span runs from beat 0 of the pair that loses its tlast to beat 8 of the pair that a tuser
+  // restarts. A record is held for the span throughout, so every beat of it must be taken at once.
+  int discard_pair;                       // first beat of the pair without tlast
+  int discard_end;                        // the beat with tlast that ends the discard
+  int discard_restart;                    // the tuser beat in place of beat 8
+  bit discard_watch;
+  int discard_misses;
+
+  function automatic string discard_role(input int beat);
+    if (beat < discard_pair + 8) return $sformatf("beat %0d of the pair without tlast", beat - discard_pair);
+    if (beat == discard_pair + 8) return "beat 8 without tlast";
+    if (beat <= discard_end)
+      return $sformatf("discarded beat %0d of %0d", beat - discard_pair - 8, discard_end - discard_pair - 8);
+    if (beat < discard_restart) return $sformatf("beat %0d of the pair cut by tuser", beat - discard_end - 1);
+    if (beat == discard_restart) return "tuser in place of beat 8";
+    return $sformatf("beat %0d of the restarted pair", beat - discard_restart);
+  endfunction
+
+  always @(posedge clk) begin
+    if (discard_watch && s_axis_tvalid && !s_axis_tready && in_next >= discard_pair &&
+        in_next <= discard_restart + 8) begin
+      discard_misses++;
+      $display("s_axis_tready low on input beat %0d, %s", in_next, discard_role(in_next));
+    end
+  end
+
   // OUTPUT SINK AND CHECKER
   localparam int SINK_READY  = 0;
   localparam int SINK_RANDOM = 1;
@@ -617,7 +644,6 @@ module qrd_bench (
   endtask
 
   // THROUGHPUT FIGURES
-  localparam real CORE_MHZ    = 1125.0;
   localparam real GOAL_MPAIRS = 51.0;
 
   task automatic workload_figure();
@@ -642,6 +668,8 @@ module qrd_bench (
     $display("throughput window: sets %0d to %0d, %0d pairs in %0d cycles", first + 100, second + 100,
              second - first, set_first_cycle[second + 100] - set_first_cycle[first + 100]);
     $display("FIGURE mfact_per_s %0.2f", rate);
+    if (rate < GOAL_MPAIRS)
+      fail($sformatf("%0.2f M pairs/s, below the throughput goal of %0.1f M", rate, GOAL_MPAIRS));
 
     // lane work of the window from the header exact bits, plus the 96 cycles of bubbles
     // that the throughput goal leaves (specification, Rates and sizing)
@@ -654,9 +682,6 @@ module qrd_bench (
              cycles - work);
     if (cycles > work + 96.0) fail($sformatf("throughput window %0.0f cycles, lane work %0.1f plus 96 allowed",
                                              cycles, work));
-    if (real'(second - first) * CORE_MHZ / cycles < GOAL_MPAIRS)
-      fail($sformatf("%0.2f M pairs/s at %0.0f MHz, below the throughput goal of %0.1f M",
-                     real'(second - first) * CORE_MHZ / cycles, CORE_MHZ, GOAL_MPAIRS));
   endtask
 
   task automatic ready_figure();
@@ -1118,6 +1143,60 @@ module qrd_bench (
     test_stall();
   endtask
 
+  // A beat 8 without tlast and a restart, each with the input buffer one record short of full
+  task automatic test_discard();
+    logic [31:0] status;
+    longint      stop;
+    load_case(case_name);
+    cycle_limit = cycle + 40000 + 100 * longint'(set_count);
+
+    // whole pairs, a pair without tlast, a discard up to tlast, eight beats, then a tuser
+    discard_pair = 0;
+    while (discard_pair + 8 < in_count && in_beats[discard_pair + 8][128]) discard_pair += 9;
+    discard_end = discard_pair + 9;
+    while (discard_end < in_count && !in_beats[discard_end][128]) discard_end++;
+    discard_restart = discard_end + 9;
+    if (discard_pair == 0 || discard_restart + 8 >= in_count || !in_beats[discard_restart][129] ||
+        !in_beats[discard_restart + 8][128])
+      fail("discard case does not hold whole pairs, a pair without tlast, a discard and a restart");
+    for (int beat = discard_end + 1; beat < discard_restart; beat++)
+      if (in_beats[beat][129:128] != 2'b00) fail("discard case: tuser or tlast in the pair cut by tuser");
+
+    // the whole pairs with the output held, until the slots and all but one record are taken
+    apply_cfg();
+    ready_watch = 1'b0;
+    start_traffic(SRC_FLOOD, 0, SINK_HOLD, 0);
+    src_limit = discard_pair;
+    wait (in_taken == discard_pair);
+    status = 0;
+    stop   = cycle + 20000;
+    while (status != 32'h0040_3F00) begin
+      reg_read(A_STATUS, status);
+      if (cycle > stop)
+        fail($sformatf("STATUS 0x%08h after %0d pairs with the output held, not 64 slots and 63 records taken",
+                       status, discard_pair / 9));
+    end
+    $display("output held: STATUS 0x%08h after %0d pairs", status, discard_pair / 9);
+
+    // the span back to back, then the restarted pair fills the last record
+    discard_misses = 0;
+    discard_watch  = 1'b1;
+    src_limit      = discard_restart + 9;
+    wait (in_taken == src_limit);
+    discard_watch = 1'b0;
+    repeat (40) @(posedge clk);
+    reg_expect(A_STATUS, 32'h0040_4000, "STATUS after the restarted pair");
+    $display("s_axis_tready low on %0d of %0d beats, pair without tlast to restarted pair", discard_misses,
+             discard_restart + 9 - discard_pair);
+    if (discard_misses != 0) fail("s_axis_tready fell during a discard or after a restart");
+
+    // drain; DROPPED counts both pairs
+    src_limit     = in_count;
+    sink_mode     = SINK_READY;
+    last_progress = cycle;
+    finish_run(1'b1);
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     failed           = 1'b0;
@@ -1153,6 +1232,8 @@ module qrd_bench (
     steady_max_delay  = '{0, 0};
     steady_worst_pair = '{0, 0};
     lone_after       = 0;
+    discard_watch    = 1'b0;
+    discard_misses   = 0;
     sink_random_cycles = 0;
     sink_random_low    = 0;
 
@@ -1245,6 +1326,7 @@ module qrd_bench (
       "bus":         test_bus();
       "stall":       test_stall();
       "lone":        test_lone();
+      "discard":     test_discard();
       "rate": begin
         run_case(case_name, SRC_FLOOD, 0, SINK_READY, 0);
         rate_check();

@@ -27,6 +27,7 @@ runs=(
   "+test=apb +seed=4"
   "+test=bus +seed=11"
   "+test=lone"
+  "+test=discard"
 )
 if [ $# -gt 0 ]; then runs=("$@"); fi
 

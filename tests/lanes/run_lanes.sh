@@ -1,12 +1,14 @@
 #!/bin/bash
-# Lane-count check: cases regenerated for each LANES, results bit exact, lane cycles per pair within one cycle.
+# Lane-count check: cases regenerated for each LANES, results bit exact, lane cycles per pair within one cycle,
+# and the workload of a changing and of a static channel at the throughput goal.
 # RTL_FILES overrides the design file list, LANES_LIST the lane counts, CASE_GENERATOR the generator.
-# THREADS (4 unless given) is shared by the lane counts' builds.
+# THREADS (4 unless given) is shared by the lane counts' builds, and LANES_BUILD moves the work folder.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 rtl=${RTL_FILES:-$(ls rtl/*.sv)}
 models="rtl/model/fakeram7_64x256.sv tb/cells/ICGx1_ASAP7_75t_L.v"
+work=${LANES_BUILD:-build/lanes}
 runs=(
   "+test=directed"
   "+test=protocol"
@@ -14,6 +16,9 @@ runs=(
   "+test=ready +seed=3"
   "+test=rate +case=rate_exact"
   "+test=rate +case=rate_update"
+  "+test=discard"
+  "+test=workload"
+  "+test=workload +case=workload_static"
 )
 
 # Listed misses: "LANES run-name reason" per line. A listed run that fails is reported and counted
@@ -25,7 +30,7 @@ misses=${MISSES_FILE:-tests/lanes/misses.txt}
 # Cases, build and runs in the lane count's own folders; the output ends with the listed misses seen.
 check_lanes() {
   local lanes=$1 build_jobs=$2
-  local cases=build/lanes/$lanes obj=build/lanes/obj_$lanes
+  local cases=$work/$lanes obj=$work/obj_$lanes
   local status=0 missed=0 run name log verdict listed
   rm -rf "$cases"
   mkdir -p "$cases" "$obj"
@@ -58,8 +63,8 @@ check_lanes() {
       status=1
       verdict="PASS of a listed miss; take it off $misses"
     fi
-    printf "LANES %s  %-32s %s\n" "$lanes" "$name" "$verdict"
-    grep "^rate:" "$log" | sed 's/^/    /'
+    printf "LANES %s  %-36s %s\n" "$lanes" "$name" "$verdict"
+    grep -e "^rate:" -e "^FIGURE mfact_per_s" "$log" | sed 's/^/    /'
   done
   echo "missed $missed"
   return $status
@@ -71,21 +76,21 @@ lane_counts=(${LANES_LIST:-3 4 5})
 threads=${THREADS:-4}
 ((threads >= 1)) || threads=1
 slots=$((threads < ${#lane_counts[@]} ? threads : ${#lane_counts[@]}))
-mkdir -p build/lanes
+mkdir -p "$work"
 for index in "${!lane_counts[@]}"; do
   while (($(jobs -rp | wc -l) >= slots)); do
     wait -n
   done
   build_jobs=$((threads / slots + (index % slots < threads % slots)))
   lanes=${lane_counts[index]}
-  { check_lanes "$lanes" "$build_jobs"; echo "status $?"; } > "build/lanes/$lanes.out" 2>&1 &
+  { check_lanes "$lanes" "$build_jobs"; echo "status $?"; } > "$work/$lanes.out" 2>&1 &
 done
 wait
 
 status=0
 missed=0
 for lanes in "${lane_counts[@]}"; do
-  out=build/lanes/$lanes.out
+  out=$work/$lanes.out
   grep -v -e "^missed [0-9]*$" -e "^status [0-9]*$" "$out"
   grep -qx "status 0" "$out" || status=1
   seen=$(sed -n 's/^missed \([0-9]*\)$/\1/p' "$out" | tail -1)
