@@ -67,7 +67,9 @@ module qrd_sequencer #(
   input  logic [LANES-1:0][31:0]      result
 );
 
-  localparam int CONTEXTS = 8;
+  localparam int CONTEXTS = LANES == 5 ? 10 : 8;   // two spares at five lanes
+  localparam int ROTATION = 8;                      // contexts under way at most
+  localparam int CTX_BITS = $clog2(CONTEXTS);
   localparam int HOLDS    = LANES + 1;      // step reads between launch and broadcast
   localparam int DELAY    = 6;              // issue to collected result, in cycles
 
@@ -81,9 +83,9 @@ module qrd_sequencer #(
 
   // Job descriptor: an exact step of a context or a chunk (one R row) of an update
   typedef struct packed {
-    logic       update;
-    logic [2:0] owner;      // context, or update record
-    logic [2:0] step;       // step, or chunk
+    logic                update;
+    logic [CTX_BITS-1:0] owner;     // context, or update record
+    logic [2:0]          step;      // step, or chunk
   } job_t;
 
   // STALL DECODE
@@ -158,12 +160,12 @@ module qrd_sequencer #(
   logic [2:0]                ctx_step  [CONTEXTS];
   logic [5:0]                ctx_slot  [CONTEXTS];
   logic [CONTEXTS-1:0]       ctx_sym;
-  logic [2:0]                ready_pointer;
+  logic [CTX_BITS-1:0]       ready_pointer;
 
   logic                      load_fill;
   logic                      load_valid;
   logic                      load_half;
-  logic [2:0]                load_context;
+  logic [CTX_BITS-1:0]       load_context;
   logic [383:0]              load_data;
 
   logic [1:0]                rec_valid;
@@ -182,7 +184,7 @@ module qrd_sequencer #(
   logic [HOLDS-1:0]          hold_ready;
   logic [511:0]              hold_rows [HOLDS];
   logic [127:0]              hold_coef [HOLDS];
-  logic [2:0]                hold_context [HOLDS];
+  logic [CTX_BITS-1:0]       hold_context [HOLDS];
   logic [2:0]                hold_step [HOLDS];
   logic [TAG_BITS-1:0]       queue [HOLDS];
   logic [TAG_BITS-1:0]       queue_head;
@@ -219,7 +221,7 @@ module qrd_sequencer #(
   logic                      drain_busy;
   logic                      drain_sym;
   logic [5:0]                drain_slot;
-  logic [2:0]                drain_context;
+  logic [CTX_BITS-1:0]       drain_context;
   logic [511:0]              drain_rows;
   logic                      format_valid;
   logic                      format_half;
@@ -273,7 +275,7 @@ module qrd_sequencer #(
 
   // DISPATCH
   logic                      free_context_found;
-  logic [2:0]                free_context;
+  logic [CTX_BITS-1:0]       free_context;
   logic                      can_pop;
 
   always_comb begin
@@ -282,7 +284,7 @@ module qrd_sequencer #(
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
       if (ctx_state[c] == CTX_FREE) begin
         free_context_found = 1'b1;
-        free_context       = 3'(c);
+        free_context       = CTX_BITS'(c);
       end
     end
   end
@@ -332,7 +334,7 @@ module qrd_sequencer #(
       load_job   = '{update: 1'b0, owner: hold_context[head_slot], step: hold_step[head_slot]};
     end else begin
       load_value = {2'b01, chunk_coef, chunk_rows};
-      load_job   = '{update: 1'b1, owner: {2'b00, rec_issue}, step: {1'b0, rec_chunk}};
+      load_job   = '{update: 1'b1, owner: CTX_BITS'(rec_issue), step: {1'b0, rec_chunk}};
     end
   end
 
@@ -380,9 +382,9 @@ module qrd_sequencer #(
   logic                      write_after;
   logic                      set_busy_soon;
   logic                      drain_found;
-  logic [2:0]                drain_pick;
+  logic [CTX_BITS-1:0]       drain_pick;
   logic                      ready_found;
-  logic [2:0]                ready_pick;
+  logic [CTX_BITS-1:0]       ready_pick;
   logic [2:0]                ready_step;
   logic                      hold_found;
   logic [TAG_BITS-1:0]       hold_pick;
@@ -408,7 +410,7 @@ module qrd_sequencer #(
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
       if (ctx_state[c] == CTX_DRAIN) begin
         drain_found = 1'b1;
-        drain_pick  = 3'(c);
+        drain_pick  = CTX_BITS'(c);
       end
     end
 
@@ -437,18 +439,18 @@ module qrd_sequencer #(
   // things that can change it (a step grant, the end of a load, a
   // write-back), so all three picks are formed and the grant selects one.
   typedef struct packed {
-    logic       found;
-    logic [2:0] context_index;
-    logic [2:0] step;
+    logic                found;
+    logic [CTX_BITS-1:0] context_index;
+    logic [2:0]          step;
   } pick_t;
 
   function automatic pick_t choose(input logic [CONTEXTS-1:0] candidates,
                                    input logic [CONTEXTS-1:0][2:0] steps,
-                                   input logic [2:0] pointer);
+                                   input logic [CTX_BITS-1:0] pointer);
     logic [CONTEXTS-1:0] furthest;
     logic [CONTEXTS-1:0] upper;
-    logic [2:0]          first_furthest;
-    logic [2:0]          first_upper;
+    logic [CTX_BITS-1:0] first_furthest;
+    logic [CTX_BITS-1:0] first_upper;
     pick_t               result;
     first_furthest = '0;
     first_upper    = '0;
@@ -461,15 +463,15 @@ module qrd_sequencer #(
         end
       end
       furthest[c] = candidates[c] && !behind;
-      upper[c]    = furthest[c] && 3'(c) >= pointer;
+      upper[c]    = furthest[c] && CTX_BITS'(c) >= pointer;
     end
     result.found = candidates != '0;
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
       if (furthest[c]) begin
-        first_furthest = 3'(c);
+        first_furthest = CTX_BITS'(c);
       end
       if (upper[c]) begin
-        first_upper = 3'(c);
+        first_upper = CTX_BITS'(c);
       end
     end
     result.context_index = upper != '0 ? first_upper : first_furthest;
@@ -482,6 +484,7 @@ module qrd_sequencer #(
     return result;
   endfunction
 
+  logic                      rotation_full;
   logic [CONTEXTS-1:0]       ready_now;
   logic [CONTEXTS-1:0][2:0]  steps_now;
   logic [CONTEXTS-1:0][2:0]  steps_written;
@@ -497,17 +500,39 @@ module qrd_sequencer #(
   logic [2:0]                write_step;
   logic                      write_ready;
 
+  // SPARE CONTEXTS
+  // At five lanes two spare contexts are loaded ahead, and a loaded context waits before its first
+  // step while ROTATION contexts are under way (running, or ready after their first step). A
+  // finishing context is then replaced at once, so that its drain and the next load do not leave
+  // the lanes short, and the work in flight stays that of eight contexts.
+  if (CONTEXTS > ROTATION) begin : g_rotation
+    always_comb begin
+      int under_way;
+      under_way = 0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (ctx_state[c] == CTX_RUN || (ctx_state[c] == CTX_READY && ctx_step[c] != '0)) begin
+          under_way++;
+        end
+      end
+      rotation_full = under_way >= ROTATION;
+    end
+  end else begin : g_no_rotation
+    assign rotation_full = 1'b0;
+  end
+
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      ready_now[c]     = ctx_state[c] == CTX_READY;
+      logic waiting;
+      waiting          = rotation_full && ctx_step[c] == '0;
+      ready_now[c]     = ctx_state[c] == CTX_READY && !waiting;
       steps_now[c]     = ctx_step[c];
       steps_written[c] = write_owner[c] ? write_step : ctx_step[c];
       ready_written[c] = ready_now[c] || (write_owner[c] && write_ready);
-      ready_granted[c] = ready_now[c] && !(ready_found && ready_pick == 3'(c));
-      ready_loaded[c]  = ready_now[c] || load_context == 3'(c);
+      ready_granted[c] = ready_now[c] && !(ready_found && ready_pick == CTX_BITS'(c));
+      ready_loaded[c]  = ready_now[c] || (load_context == CTX_BITS'(c) && !waiting);
     end
     pick_written = choose(ready_written, steps_written, ready_pointer);
-    pick_granted = choose(ready_granted, steps_now, ready_pick + 3'd1);
+    pick_granted = choose(ready_granted, steps_now, ready_pick + 1'b1);
     pick_loaded  = choose(ready_loaded, steps_now, ready_pointer);
     load_done    = grant_load && load_half;
     if (grant_step) begin
@@ -532,7 +557,7 @@ module qrd_sequencer #(
       ready_pick  <= pick_next.context_index;
       ready_step  <= pick_next.step;
       for (int c = 0; c < CONTEXTS; c++) begin
-        write_owner[c] <= write_after && done_job[DELAY-3].owner == 3'(c);
+        write_owner[c] <= write_after && done_job[DELAY-3].owner == CTX_BITS'(c);
       end
       write_step  <= done_job[DELAY-3].step + 3'd1;
       write_ready <= done_job[DELAY-3].step != 3'd7;
@@ -568,36 +593,36 @@ module qrd_sequencer #(
       if (write_next) begin
         wb0_wr_en    <= 1'b1;
         wb1_wr_en    <= 1'b1;
-        wb0_addr     <= {2'b00, done_job[DELAY-2].owner, step_half_even(done_job[DELAY-2].step)};
-        wb1_addr     <= {2'b00, done_job[DELAY-2].owner, step_half_odd(done_job[DELAY-2].step)};
+        wb0_addr     <= 6'({done_job[DELAY-2].owner, step_half_even(done_job[DELAY-2].step)});
+        wb1_addr     <= 6'({done_job[DELAY-2].owner, step_half_odd(done_job[DELAY-2].step)});
         write_select <= 2'b01;
       end else if (drain_second) begin
         wb0_rd_en       <= 1'b1;
         wb1_rd_en       <= 1'b1;
-        wb0_addr        <= {2'b00, drain_context, 1'b1};
-        wb1_addr        <= {2'b00, drain_context, 1'b1};
+        wb0_addr        <= 6'({drain_context, 1'b1});
+        wb1_addr        <= 6'({drain_context, 1'b1});
         read_drain      <= 1'b1;
         read_drain_half <= 1'b1;
       end else if (grant_drain) begin
         wb0_rd_en       <= 1'b1;
         wb1_rd_en       <= 1'b1;
-        wb0_addr        <= {2'b00, drain_pick, 1'b0};
-        wb1_addr        <= {2'b00, drain_pick, 1'b0};
+        wb0_addr        <= 6'({drain_pick, 1'b0});
+        wb1_addr        <= 6'({drain_pick, 1'b0});
         read_drain      <= 1'b1;
         read_drain_half <= 1'b0;
         drain_second    <= 1'b1;
       end else if (grant_load) begin
         wb0_wr_en       <= 1'b1;
         wb1_wr_en       <= 1'b1;
-        wb0_addr        <= {2'b00, load_context, load_half};
-        wb1_addr        <= {2'b00, load_context, load_half};
+        wb0_addr        <= 6'({load_context, load_half});
+        wb1_addr        <= 6'({load_context, load_half});
         write_select    <= 2'b10;
         write_load_half <= load_half;
       end else if (grant_step) begin
         wb0_rd_en       <= 1'b1;
         wb1_rd_en       <= 1'b1;
-        wb0_addr        <= {2'b00, ready_pick, step_half_even(ready_step)};
-        wb1_addr        <= {2'b00, ready_pick, step_half_odd(ready_step)};
+        wb0_addr        <= 6'({ready_pick, step_half_even(ready_step)});
+        wb1_addr        <= 6'({ready_pick, step_half_odd(ready_step)});
         read_step       <= 1'b1;
         read_tag        <= hold_pick;
         read_step_index <= ready_step;
@@ -966,7 +991,7 @@ module qrd_sequencer #(
       end
       if (grant_step) begin
         ctx_state[ready_pick] <= CTX_RUN;
-        ready_pointer         <= ready_pick + 3'd1;
+        ready_pointer         <= ready_pick + 1'b1;
       end
       if (write_next) begin
         ctx_step[done_job[DELAY-2].owner]  <= done_job[DELAY-2].step + 3'd1;

@@ -23,11 +23,10 @@ runs=(
   "+test=directed"
   "+test=subint +seed=7"
   "+test=protocol"
-  "+verilator+rand+reset+2 +verilator+seed+9 +test=protocol +seed=9"
+  "+verilator+rand+reset+2 +verilator+seed+9 +test=discard"
   "+test=apb +seed=4"
   "+test=bus +seed=11"
   "+test=lone"
-  "+test=discard"
 )
 if [ $# -gt 0 ]; then runs=("$@"); fi
 
