@@ -340,7 +340,9 @@ cycles: 24 at LANES = 3 and 22 at LANES = 4 and 5, including one register
 stage for each crossing of the bus band. A step holds the lanes for
 16/LANES cycles, so (18 + span) x LANES / 16 contexts in rotation keep them
 busy: 4.5 at LANES = 3, 5.5 at 4 and 6.9 at 5. The sequencer keeps up to
-8 exact contexts in the working buffer.
+8 exact contexts in the working buffer at LANES = 3 and 4, and 10 at
+LANES = 5. There at most 8 are under way and the other two are loaded ahead,
+so that a finishing context is replaced at once.
 
 .. list-table:: Givens loop, cycles from the read request
    :header-rows: 1
@@ -405,9 +407,10 @@ A write-back has priority. A read is granted only in a cycle in which no
 write to that SRAM is due, and never in the cycle right after the read of a
 phase step, whose second norm uses the inverse square root in that cycle.
 Among reads, drains and loads go ahead of step reads at LANES = 3 and 4. At
-LANES = 5 a step read goes first, because the eight contexts then turn over
-together and drains and loads ahead of step reads leave the lanes idle
-through each turnover (28.4 lane cycles per exact against 25.6).
+LANES = 5 a step read goes first, because drains and loads ahead of step
+reads would leave the lanes idle through each turnover. With the two spare
+contexts, turning over contexts costs at most 0.05 lane cycles per exact at
+LANES = 5, and nothing at LANES = 3 and 4.
 The rows of a step are read once and held in
 registers until the lanes have taken its last operation. The wrappers assert
 that no SRAM is read and written in the same cycle. Per exact each SRAM sees
@@ -564,16 +567,18 @@ Backlog under a steady source
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Take a source at the carrier's rate, one pair per W = 24.53 cycles, output
-always ready, and C = 73 pairs of buffering (64 input-buffer records, 8
-contexts and the pair in the unpacker).
+always ready, and C pairs of buffering: 64 input-buffer records, the exact
+contexts and the pair in the unpacker, so 73 at LANES = 3 and 4 and 75 at
+LANES = 5.
 
 - The most exacts that can come first are those before exhaustion,
   n_x = ceil((S - 64 NP) / 64), 615 at LANES = 4. The engine then needs
-  128/LANES cycles a pair, plus at most a quarter of a cycle for turning
-  over contexts, call it T_x. Source pair m is accepted once pair m - C has
+  128/LANES cycles a pair, plus at most 0.05 cycles for turning over
+  contexts, call it T_x. For the 1,178 exacts of the workload at LANES = 5
+  that is 59 cycles, within the 96 that the throughput goal leaves. Source pair m is accepted once pair m - C has
   been dispatched, so its delay against its steady schedule is
   (m - C) T_x - m W, largest for the last exact, m = n_x + C:
-  D = n_x (T_x - W) - C W, 2,957 cycles at LANES = 4. The updates that
+  D = n_x (T_x - W) - C W, 2,834 cycles at LANES = 4. The updates that
   follow take 16 cycles against 24.53 and recover the delay well before
   the window ends.
 - A static channel is the case of R4: every pair is an update until the

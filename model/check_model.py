@@ -189,7 +189,7 @@ def check_budget_examples():
     exacts = [d.index for d in worst_case if d.exact]
     assert exacts == list(range(615)), len(exacts)
     assert all(d.exhausted for d in worst_case[615:])
-    assert qm.steady_delay(4, 22, 1638) == (615, 2957)
+    assert qm.steady_delay(4, 22, 1638) == (615, 2834)
 
     past, _ = decisions([65535] * 20, dict(qm.REG_RESET, PAIRS_PER_SYMBOL=10))
     assert all(not d.exact and d.exhausted for d in past[10:])

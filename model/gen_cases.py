@@ -371,11 +371,17 @@ def case_protocol(rng, lanes):
 def case_rate(rng, lanes):
     # Every pair exact by the overflow guard (CPP and WPP at their largest, so
     # the cap never binds), and every pair an update by the exhaustion guard.
-    exact = Case("rate_exact", lanes, config(pairs_per_symbol=96, cycles_per_pair=63,
+    # The exact stream is long, so that the turnover cost can be resolved to a few hundredths of a
+    # cycle. Its pairs after the 96th draw from a generator of their own, to leave every later case
+    # as it was.
+    exact = Case("rate_exact", lanes, config(pairs_per_symbol=480, cycles_per_pair=63,
                                              window_per_pair=1023))
     channel = ArChannel(rng, change=0.0025, spread=1.1)
     symbol_of(exact, channel, 96)
-    assert exact.stream.stats.exact == 96
+    channel.rng = random.Random(371)
+    for _ in range(384):
+        exact.pair(channel.next())
+    assert exact.stream.stats.exact == 480
     update = Case("rate_update", lanes, config(pairs_per_symbol=96, cycles_per_pair=1))
     channel = ArChannel(rng, change=0.0025, spread=1.1)
     symbol_of(update, channel, 96)

@@ -403,11 +403,12 @@ def guard(state, remaining, k):
     return NORMAL
 
 
-def steady_delay(lanes, cpp, np_, per_pair=Fraction(2453, 100), buffered=73):
+def steady_delay(lanes, cpp, np_, per_pair=Fraction(2453, 100)):
     """D of the backlog under a steady source, whole cycles, 0 if negative."""
     s = symbol_budget(cpp, lanes, np_)
     n_x = max(0, -(-(s - R_UPDATE * np_) // R_UPDATE))
-    per_exact = Fraction(R_EXACT, lanes) + Fraction(1, 4)
+    per_exact = Fraction(R_EXACT, lanes) + Fraction(1, 20)
+    buffered = 64 + (10 if lanes == 5 else 8) + 1
     return n_x, max(0, math.floor(n_x * (per_exact - per_pair) - buffered * per_pair))
 
 

@@ -697,12 +697,21 @@ module qrd_bench (
   endtask
 
   // lane cycles per pair of an all-exact or all-update stream
+  // The figure is the least-squares slope of the result sets' first beats over sets 8 to
+  // count - 8. Contexts finish in bursts, so the difference of the window's two ends alone can be
+  // off by a few exacts of work.
   task automatic rate_check();
     logic [31:0] lanes;
     int          first;
     int          last;
+    real         count;
+    real         sum_set;
+    real         sum_cycle;
+    real         sum_set_set;
+    real         sum_set_cycle;
     real         measured;
     real         expected;
+    real         allowance;
     string       kind;
     reg_read(A_LANES, lanes);
     first = 8;
@@ -711,19 +720,27 @@ module qrd_bench (
     if (info[4] == info[14]) expected = 128.0 / real'(lanes);
     else if (info[5] == info[14]) expected = 64.0 / real'(lanes);
     else fail("rate case is neither all exact nor all update");
-    measured = real'(set_first_cycle[last] - set_first_cycle[first]) / real'(last - first);
+    count = 0.0;
+    sum_set = 0.0;
+    sum_cycle = 0.0;
+    sum_set_set = 0.0;
+    sum_set_cycle = 0.0;
+    for (int s = first; s <= last; s++) begin
+      count         += 1.0;
+      sum_set       += real'(s - first);
+      sum_cycle     += real'(set_first_cycle[s] - set_first_cycle[first]);
+      sum_set_set   += real'(s - first) * real'(s - first);
+      sum_set_cycle += real'(s - first) * real'(set_first_cycle[s] - set_first_cycle[first]);
+    end
+    measured = (count * sum_set_cycle - sum_set * sum_cycle) / (count * sum_set_set - sum_set * sum_set);
     kind = info[4] == info[14] ? "exact" : "update";
     $display("rate: LANES %0d, all %s, %0.3f cycles per pair, expected %0.3f", lanes, kind, measured, expected);
     $display("FIGURE lane_cycles_per_pair %0.3f", measured);
-    // An exact may add a quarter cycle for turning over contexts (specification, Backlog under
-    // a steady source). Up to eight contexts finish close together, so the window may hold
-    // eight exacts less work.
-    if (info[4] == info[14]) begin
-      if (measured > expected + 0.25 || measured < expected * real'(last - first - 8) / real'(last - first))
-        fail($sformatf("%0.3f cycles per exact, expected at most %0.3f", measured, expected + 0.25));
-    end
-    else if (measured > expected + 1.0 || measured < expected - 1.0)
-      fail($sformatf("%0.3f cycles per pair, expected %0.3f within one cycle", measured, expected));
+    // An exact may add 0.05 cycles for turning over contexts (specification, Backlog under a
+    // steady source).
+    allowance = info[4] == info[14] ? 0.05 : 1.0;
+    if (measured > expected + allowance || measured < expected - allowance)
+      fail($sformatf("%0.3f cycles per %s, expected %0.3f within %0.2f", measured, kind, expected, allowance));
   endtask
 
   // TESTS
