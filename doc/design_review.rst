@@ -41,12 +41,12 @@ ended SIGNOFF PASS.
        current and next step; the budget counts operations.
      - tests/lanes: LANES = 3, 4, 5, lane cycles per exact and update
        against 128/L and 64/L, bit exact
-     - closed: LANES = 3 and 4 passed on 0ee8d1d (exact 41.6 and 32.0,
-       update 21.337 and 16.0 lane cycles per pair). LANES = 5 missed its
-       exact rate at 28.363 until step reads went ahead of drains and loads
-       at that lane count; with that order (RTL of 866753d, CI of
-       2c32f60) LANES = 3, 4 and 5 pass (exact 41.600, 32.000 and 25.750,
-       update 21.337, 16.000 and 12.800)
+     - closed: the lane check on the working tree of commit 2c2c5a6
+       passes bit exact at LANES = 3, 4 and 5, with 42.667, 31.996 and
+       25.599 lane cycles per exact (the slope over 480 exacts, within
+       0.05 of 128/L), 21.334, 16.000 and 12.800 per update, and the
+       workload at 52.52, 51.06 and 51.09 M pairs/s against 51.0
+       (runs/lanes5_rate.rst)
    * - R2
      - The unit estimates add to about 60k cells at LANES = 4; the sizing
        rule then picks LANES = 3, where only 3 % of pairs can be exact.
@@ -127,18 +127,13 @@ ended SIGNOFF PASS.
      - The cells limit of 102,000 lets a synthesized netlist of 153,000
        logic cells pass.
      - medium
-     - None to the limit, which is a ceiling. The placed count is held to
-       about 51,000 by LANES and reported by the project's own count.
+     - None to the limit, which is a ceiling. The project's own size
+       check holds the placed count to it.
      - placed cell count in the README table
-     - closed: the specification's planned size is now 122,000 placed
-       cells at LANES = 3 and its ceiling 244,000, which the size check
-       reads from the locked limits; route4's final layout holds 132,455
-       and route6 placed 131,925. Before that: 121,752 placed cells in place4 and route1 before the clock
-       tree, and 122,370 in route2, 2.4 times the plan's 51,000 and above
-       the ceiling; no LANES within 3 to 5 reaches it, and ``make -C flow
-       size`` fails on it. Removing the synthesis buffers (route2) gave
-       the count back in hold buffers (run keepbuf); route3, with them
-       kept, placed 123,224 and had 133,885 after global routing
+     - open: the requested size is about 51,000 placed cells and the
+       locked ceiling 102,000. The release 1.1 layout at LANES = 3, the
+       smallest lane count accepted, holds 139,084 placed cells, so the
+       size check fails and the miss stands on the pending list
    * - R11
      - The outline was sized for 51k cells while the regional split
        assumed 58k; the bus stage needs about 1,500 cells, not 1,000.

@@ -49,9 +49,10 @@ whenever any work can issue.
 
 LANES is a parameter of ``dojran_qrd``. It is set once, from the first
 synthesis, to the smallest value within 3 to 5, which is LANES = 3. The
-planned size at that value is 122,000 placed cells, and the ceiling is
-twice that, 244,000. The first plan's 51,000 cells could not be met by any
-LANES in the range. The chosen value and the counts are recorded in runs/.
+requested size is about 51,000 placed cells, and the locked limits set the
+ceiling at 102,000. The block misses it: the release 1.1 layout at
+LANES = 3 holds 139,084 placed cells, and no LANES in the range is smaller.
+The size check fails on it, and the miss stands on the pending list.
 
 Throughput is measured by the workload run of the testbench. Two symbols
 of 1,638 pairs are offered back to back, as fast as s_axis_tready allows

@@ -190,7 +190,73 @@ CI from a clean clone of commit 2c32f60 (the RTL of 866753d) then ran the
 lane check at all three lane counts, and every run passed bit exact, with
 32.000 and 16.000 cycles per exact and update at LANES = 4, as before.
 
+Spare contexts
+--------------
+
+With step reads first, the specification's workload still missed the goal
+at LANES = 5: 50.90 M pairs/s on a changing channel (36,201 cycles for
+1,638 pairs, 36,128 allowed) and 50.90 M on a static one, against 52.52 at
+LANES = 3 and 51.06 at LANES = 4. The lane check did not run the workload
+then. A traced exact stream of 576 pairs left the lanes idle 0.224 cycles
+per exact, and in every cycle with fewer than 5 operations no context was
+ready to read a step: with 6.9 contexts needed in rotation, the eighth was
+draining, free or loading.
+
+Commit 22904e4 gives the sequencer 10 contexts at LANES = 5 (working-buffer
+words 0 to 19 of 64), and a loaded context waits before its first step
+while 8 are under way. The two spares are loaded ahead and a finishing
+context is replaced at once, while the work in flight stays that of eight
+contexts. Ten contexts without that limit read 26.15 cycles per exact on
+the 96-exact rate case and failed. The change costs about 46 flops at
+LANES = 5. At LANES = 3 and 4 the sequencer elaborates to the same logic,
+which a yosys equivalence proof of ``qrd_sequencer`` showed at both
+(11,952 and 11,993 cells proven, the clock gate modelled as
+CLK & (ENA | SE) so that an enable change would show).
+
+The lane check's rate case grew to 480 exacts, and its figure became the
+least-squares slope of the result sets' first beats, held within 0.05 of
+128/LANES (commit 2c2c5a6). On the 96-exact case the slope read 31.874 at
+LANES = 4, so the window was too short for that bound. Lane check of
+``LANES_LIST="3 4 5"`` at 3 threads on the working tree of 2c2c5a6, and at
+LANES = 5 on the same tree with the sequencer before 22904e4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - LANES = 3
+     - LANES = 4
+     - LANES = 5
+     - LANES = 5, sequencer before 22904e4
+   * - cycles per exact (slope, 480 exacts)
+     - 42.667
+     - 31.996
+     - 25.599
+     - 25.791 (fails)
+   * - cycles per update
+     - 21.334
+     - 16.000
+     - 12.800
+     - 12.800
+   * - workload, changing channel (M pairs/s)
+     - 52.52
+     - 51.06
+     - 51.09
+     - 50.90 (fails)
+   * - workload, static channel (M pairs/s)
+     - 51.14
+     - 62.44
+     - 51.11
+     - 50.90 (fails)
+
+Every other run of the check (directed, protocol, subint, ready, discard)
+passed bit exact at every lane count. The workload at LANES = 5 takes
+36,063 cycles, 18 more than its lane time, or 0.015 cycles for each of its
+1,178 exacts; the specification allows 0.05.
+
 What was not done
 -----------------
 
-The LANES = 5 build was not synthesized or timed.
+The LANES = 5 build was not synthesized or timed, and its 10 contexts were
+not laid out. The static workload at LANES = 4 decides only 12.5 % exacts,
+so it does not press the budget there.

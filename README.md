@@ -105,9 +105,10 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's checks, the case-file check, `signoff run --only
 lock,design,bench`, coverage, the mutants, the stall-gate check, the
-four-state reset simulation, the lane-count check, the size check's
-self-test, the flow through global placement with the floorplan check and
-the SLVT and gated-flop shares, and `signoff run --early` on the global
+four-state reset simulation, the lane-count check, the self-tests of the
+size check and of the floorplan check's chain comparison, the flow through
+global placement and chain stitching with the floorplan check and the SLVT
+and gated-flop shares, and `signoff run --early` on the global
 placement database. `THREADS` is its budget, every core unless given;
 `runs/ci.rst` gives the step times.
 
@@ -135,9 +136,9 @@ committed under `views/`, and sign-off compares them with the built ones.
 
 | own check | what it holds | seen to fail |
 |---|---|---|
-| `make -C flow floorplan-final` | the fixed die and core, macro places, pin sides and layers, 16 balanced chains; reports the utilization at floorplan | with CORE_AREA 5.04 um narrower than the placed core |
+| `make -C flow floorplan-final` | the fixed die and core, macro places, pin sides and layers; the 16 chains traced in the database from scan_in to scan_out, every scan flop on one, lengths within one flop; reports the utilization at floorplan | with CORE_AREA 5.04 um narrower than the placed core; `make chain-self-test` (also in CI) on a list with chains of 999 and 1,001 flops; once, outside CI, on copies of a stitched database with one SI pin cut, two SI pins on one net, and one flop moved between chains |
 | `make -C flow shares-final` | SLVT at most 28 % of cells, at least 85 % of flops behind clock gates | with its bounds moved past the figures |
-| `make -C flow size` | placed cells within the locked limits' cells ceiling (244,000), utilization, outline | `tests/size/run_self_test.sh` (also in CI) |
+| `make -C flow size` | placed cells within the locked limits' cells ceiling (102,000), utilization, outline; fails on this design, whose miss stands in `signoff/pending` | `tests/size/run_self_test.sh` (also in CI) |
 | `make -C flow bus` | each of the 513 bus bits passes through exactly one flop | with two D inputs swapped in memory |
 | `make -C flow clocks` | clock-pin slew, latency, port-register spread per clock | with the slew limit set to 1 ps |
 | `tests/scan_shift/run.sh` | a shift simulation through all 16 chains of the final netlist | `--self-test`, one chain link broken |
