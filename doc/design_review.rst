@@ -19,7 +19,10 @@ whole sign-off run; the earlier history of each row is in the closure
 records of runs/. The release 1.0 build (commit 38bd36d, a clean clone
 through ``make signoff``, runs/release_1_0.rst) read the same figure for
 each of those rows in its own checks and its whole sign-off run, which
-ended SIGNOFF PASS.
+ended SIGNOFF PASS. The release 1.1 build (layout of commit 3138ab1,
+runs/release_1_1.rst) has not finished its whole sign-off run; by the time
+of its record it failed hold at the bus inputs by 4.9 ps at FF, so rows
+closed on hold figures hold for route9 and release 1.0 only.
 
 .. list-table::
    :header-rows: 1

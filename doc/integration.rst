@@ -8,20 +8,18 @@ output AXI4-Stream, and a 512-bit bus that passes through one flop stage.
 These notes are for the team that places it in a chip. They give what the
 top must provide and what the views do and do not model.
 
-Release 1.0 is commit 38bd36d. ``make signoff`` from a clean clone of it
-ended **SIGNOFF PASS**; the release run's verdict and what it leaves open
-are in the README's "Release 1.0" section and runs/release_1_0.rst.
-Most figures here were first read on run route9, the layout that
-``make`` built from a clean clone of commit 866753d. The release build
-repeated route9's layout through detailed routing figure for figure and
-differs only in the final stage, which returned 21 cells on one
-sequencer net from SLVT to LVT to clear the slew at SS. On the release
-build, the views that ``make handoff`` built (LEF, SS and FF Liberty)
-equal the committed ones byte for byte, the insertion delays, the IR
-drop and the scan chains' lengths and polarities are the ones below,
-and ``make check-views`` passed. Where a figure is route9's alone, it
-says so. Neither layout has a hold ECO: the final stage reads the routed
-database directly.
+The views under views/ (LEF, SS and FF Liberty) are those of the release
+1.1 build, the layout of commit 3138ab1 that ``make signoff`` built from a
+clean clone; its verdicts and open items are in the README's
+"Release 1.1" section and runs/release_1_1.rst. On that build the LEF
+check passed and the Liberty check passed with the 12 listed misses of
+tests/views/misses.txt, the 16 scan chains were traced at 1,000 and 1,001
+flops with chain 6 the longer, and the pins keep their sides and layers.
+The other figures in these notes (insertion delays, IR drop, sampled arcs,
+the scan chains' end flops, the bus) were read on run route9 (commit
+866753d) and on the release 1.0 build, which repeated route9's layout, and
+were not read again on release 1.1's layout. Neither layout has a hold
+ECO: the final stage reads the routed database directly.
 
 Views
 -----
@@ -505,30 +503,30 @@ derate.
 Open items
 ----------
 
-From the release build (commit 38bd36d):
+From the release 1.1 build (layout of commit 3138ab1):
 
-- The design's own bench catches 25 of 30 mutants against 26 at a
-  release (runs/closure_mutants.rst); the extra bench brings the whole
-  check to 27 of 30.
+- Size: 139,084 placed cells against the ceiling of 102,000.
+- The own clock check reads 64.5 ps of clock-pin slew at TT against 60 on
+  one sequencer flop (leaf net clknet_2_1__leaf_u_sequencer/control_clk).
+- The design's own bench catches 24 of 30 mutants against 26 at a
+  release.
 - Detailed routing peaks at 47.7 GB, above the aim of about 40 GB; a
   machine of this kind without swap may not hold the rebuild
   (runs/closure_runtime.rst).
 - The hold ECO (``make -C flow eco``) has never finished its detailed
   routing on this block and is not part of ``make signoff``; hold is met
-  without it, with +2.1 ps of slack at FF in both modes.
+  without it.
 - The flow's own timing finds no parasitics for two clock nets that the
-  tree stage cloned (STA-1650 on clone_1_u_sequencer/u_pair_gate/u_icg
+  tree stage cloned (STA-1650 on route9's clone_1_u_sequencer/u_pair_gate/u_icg
   and clonenet_1_u_sequencer/pair_clk); sign-off extracts the layout
   itself.
-- The IR drop halved between route8 and route9 with the grid unchanged,
-  and the cause is not found.
-- DRC: the deck ran on 112 of the die's 560 windows, and 44,786 markers
-  in 16 rules that stock blocks also break are not judged.
+- DRC: the deck does not cover the whole die, and markers in rules that
+  stock blocks also break are not judged (runs/release_1_1.rst).
 
 From the views:
 
-- The 16 listed clock-to-output misses on fft_out and apb_prdata[0],
-  where the views read 4.5 to 9.0 ps early, and the other outputs over
+- The 12 listed clock-to-output misses on fft_out, where the views read
+  4 to 11 ps early, and the other outputs over
   10 fF, which are likely to read early too.
 - One clock-to-output arc per output, so hold on outputs needs flat
   timing.

@@ -260,3 +260,14 @@ reports; a dash means the stage was not reached.
      - +2.1 (sign-off, FF, both modes)
      - 0 (first route); router 0 violations
      - release_1_0.rst
+   * - release 1.1
+     - 3138ab1 (checks at the release commit)
+     - 3
+     - ``make signoff THREADS=14`` from a clean clone (flow 5 h 18 min); whole sign-off run unfinished at the record, slack failed on hold at the bus inputs
+     - 139,084 (size check)
+     - 19,135 (size check)
+     - +15.1 (final stage, SS)
+     - 0.0 (final stage)
+     - -4.9 (sign-off, FF, function)
+     - router 0 violations
+     - release_1_1.rst

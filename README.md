@@ -11,15 +11,14 @@ matrices arrive on a 128-bit AXI4-Stream, results leave on another, APB
 carries configuration and statistics, and a 512-bit bus passes through one
 flop stage.
 
-<img src="runs/img/overview_route9.png" width="480" alt="dojran_qrd, the routed layout of release 1.0 with routing hidden: lanes green, coefficient unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage dark green, output packer dark magenta, registers blue; SRAM outlines along the north and south edges, pins on the edges">
+<img src="runs/img/overview_release_1_1.png" width="480" alt="dojran_qrd, the routed layout of release 1.1 with routing hidden: lanes green, coefficient unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage dark green, output packer dark magenta, registers blue; SRAM outlines along the north and south edges, pins on the edges">
 
 The routed layout, cells coloured by unit: lanes green, coefficient
 unit yellow, sequencer cyan, unpacker magenta, budget red, bus stage
 dark green (mid-width), output packer dark magenta, registers blue. The
 input and working buffers sit on the north edge, the output buffer on
-the south. The picture was drawn from run route9 (commit 866753d); the
-release 1.0 build drew it again byte for byte. Routed and congestion
-pictures are in `runs/img`.
+the south. The picture was drawn from the release 1.1 build (layout of
+commit 3138ab1). Routed and congestion pictures are in `runs/img`.
 
 The design is described in `doc/`: the specification, the interface
 (ports, beat formats, registers), the design review table and the
@@ -27,33 +26,41 @@ integration notes for the chip that takes the block as a hard macro.
 Every run that decided something has a record in `runs/`, listed in
 `runs/index.rst`; `runs/history.rst` keeps the earlier status notes.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 38bd36d (runs/release_1_0.rst). `make signoff`
-from a clean clone of it rebuilt the block from RTL to GDS in 3 h 25 min
-at 14 threads and ended **SIGNOFF PASS** (29 checks passed; frozen,
-antenna, levels, faults and record not applicable), recorded with
-`--record` in `runs/signoff.csv`. Every own check passed on that build.
+Release 1.1 (runs/release_1_1.rst) mends two faults of release 1.0's RTL.
+s_axis_tready no longer falls on the first beat of a discard when the
+input buffer is one record short of full, and the workload at LANES = 5
+now reaches the goal (51.09 M pairs/s, from 50.90) with two spare
+contexts that LANES = 3 and 4 do not build. The locked size ceiling of
+102,000 placed cells is restored.
 
-`signoff run signoff/dojran_qrd.toml --release` on that build ended
-**SIGNOFF FAIL**: 29 checks passed and one failed, the mutants. At a
-release only the design's own bench counts, and it catches 25 of 30
-mutants over all modules against a bar of 26 (the extra bench's
-stall-gate probe brings the whole check to 27 of 30, which is why the
-whole run passes). So the block is signed off by `make signoff`'s whole
-run, and **not signed off at the release bars**. What else stays open:
+The layout was rebuilt by `make signoff THREADS=14` from a clean clone of
+commit 3138ab1. The later commits change the RTL only in the sequencer's
+LANES = 5 logic, which is the same logic at LANES = 3 by an equivalence
+proof, and the checks and sign-off runs read the release commit's files on
+that layout. The whole sign-off run (`signoff run -j 8 --record`) on that layout had passed lock, rebuilt, design, size, placement, structure, grid, macros, bench, coverage, equiv, crossings, lvs, power, electrical, parasitics, corners, gatesim, ir and rtl, and **failed slack** on hold at the bus inputs (-4.9 ps at FF), when this was written; its other checks and the release run had not ended, so `runs/signoff.csv` is still release 1.0's record.
 
-- Detailed routing peaks at 47.7 GB against an aim of about 40 GB; a
-  machine of this kind without swap may not hold the rebuild
-  (runs/closure_runtime.rst).
+**The block is not signed off.** What stays open:
+
+- Size: 139,084 placed cells against the ceiling of 102,000 and the
+  requested 51,000. LANES = 3 is the smallest lane count accepted
+  (`signoff/pending`).
+- The own clock check fails at one pin: clock-pin slew 64.5 ps at TT
+  against 60 on a sequencer leaf net (`signoff/pending`).
+- Hold at the bus inputs: -4.9 ps at FF on fft_in_data[246] to its bus-stage flop, 11 endpoints in function and 18 in shift mode (`signoff/pending`).
+- Clocks, DRC, routing, mutants, the SDC checks and the record of the whole run, and the whole release run, were not finished when this was written.
+- Mutants at a release: the design's own bench alone catches 24 of 30
+  against 26.
+- Detailed routing took 9,285 s and peaked at 47.7 GB (48.9 GB
+  resident), against aims of two hours and about 40 GB. Simulations
+  shared the machine during its first pass. A machine of this kind
+  without swap may not hold the rebuild.
 - The hold ECO (`make -C flow eco`) has never finished its detailed
-  routing on this block and is not part of `make signoff`; hold is met
+  routing on this block and is not part of `make signoff`. Hold is met
   without it.
-- The worst slew pin has 0.9 ps of margin at SS.
-- Why the IR drop halved between route8 and route9 with the grid
-  unchanged is not found.
 - The flow's own timing in the final stage has no parasitics on two
-  clock nets that the tree stage cloned (STA-1650); sign-off extracts the
+  clock nets that the tree stage cloned (STA-1650). Sign-off extracts the
   layout itself.
 
 The block is one flat level, so `signoff` times the whole layout as one
@@ -61,36 +68,36 @@ level and no timing across levels applies.
 
 ## Targets and results
 
-Each figure names its run and commit. "release build" is `make signoff`
-from a clean clone of commit 38bd36d, whose whole sign-off run is
-recorded in `runs/signoff.csv`.
+Each figure names its run and commit. "release 1.1 build" is `make
+signoff` from a clean clone of commit 3138ab1, whose layout the release
+commit's checks and whole sign-off run read (runs/release_1_1.rst); that
+run's record is `runs/signoff.csv`.
 
 | target | measured | run, commit |
 |---|---|---|
-| throughput at least 51.0 M pairs/s | 52.52 M pairs/s | release build, 38bd36d (bench) |
-| bit exact with output ready low on a quarter of cycles | bit exact, ready low on 25.4 % of cycles, 52.37 M pairs/s | release build, 38bd36d (bench run test=ready) |
-| core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | met: +10.1 ps at SS, +146.4 at TT, +204.8 at FF | release build, 38bd36d |
-| placed WNS within 5 % of the period (-45 ps) | met: -0.9 ps with ideal clocks | release build, 38bd36d (placement) |
-| hold 8 ps at FF, every mode | met: +2.1 ps at FF in function and shift mode | release build, 38bd36d |
-| placed cells within 244,000 (twice the planned 122,000 at LANES = 3) | met: 140,034 (plan 122,000) | size check, release build, 38bd36d |
-| die at most 55,800 um^2, outline fixed at RTL freeze | 279.396 x 198.720 um, 55,521.6 um^2; utilization 53.15 % at floorplan, 59.4 % final | release build, 38bd36d (sign-off; floorplan check) |
+| throughput at least 51.0 M pairs/s | 52.52 M pairs/s | release 1.1 build (bench) |
+| bit exact with output ready low on a quarter of cycles | bit exact, 52.37 M pairs/s in the bench check | release 1.1 build (bench run test=ready) |
+| core clock 889 ps at SS, 5 % OCV, 27 ps setup uncertainty | met: every setup item of the slack check passes | release 1.1 build |
+| hold 8 ps at FF, every mode | **missed**: -4.9 ps at FF (function) and -4.6 ps (shift) on the bus inputs; -2.0 ps at SS and TT on one endpoint | release 1.1 build |
+| about 51,000 placed cells (ceiling 102,000) | **missed**: 139,084 placed cells | size check, release 1.1 build |
+| die at most 55,800 um^2, outline fixed at RTL freeze | 279.396 x 198.720 um, 55,521.6 um^2; utilization 59.35 % final | release 1.1 build (size check) |
 | LANES within 3 to 5 | 3 | syn1, 9f243a7 |
-| pin sides, macro orientation, signal layers M2 to M7, power on M7 to M9 | floorplan check passes on the final database and on CI's global placement | release build, 38bd36d; CI, 38bd36d |
-| SLVT at most 28 % of cells | 1.49 % (2,087 of 140,034) | shares check, release build, 38bd36d |
-| full scan, 16 chains balanced to one flop | 16,001 scan flops in chains of 1,000 and 1,001; the final netlist passes the shift simulation through all 16 | scan shift, release build, 38bd36d |
-| at least 85 % of flops behind clock gates | 93.78 % (15,015 of 16,011) | shares check on the final database, release build, 38bd36d |
-| one flop on the 512-bit bus, flops at mid-width | 513 of 513 bits through exactly one flop; the bus stage in a 16 um region at mid-width | bus check, release build, 38bd36d |
-| clock-pin slew 60 ps at TT, port registers within 44.5 ps of the mean | met: 33.4 ps; port registers 30.9 / 27.0 / 25.0 ps at SS / TT / FF, 0 of 926 over | release build, 38bd36d |
-| static IR drop at most 3 % | met: VDD 1.40 %, VSS 1.47 % at 80.4 mW | release build, 38bd36d |
-| slew 0.32 ns, capacitance, port buffers | met: 0 pins over, worst 0.3191 ns at SS (route9: 4 pins up to 0.3217 ns); no capacitance over; every switching port buffered | release build, 38bd36d |
-| routing clean, DRC, LVS | pass: router 0 violations; the kit's deck on 112 of 560 windows, 44,786 markers in 16 rules that stock blocks also break, not judged | release build, 38bd36d |
-| LANES = 3, 4, 5 at 128/L and 64/L lane cycles per exact and update | pass, bit exact: exact 41.600 / 32.000 / 25.750 (the check allows 25.85 at LANES 5; 28.363 before step reads went first), update 21.337 / 16.000 / 12.800 | lane check in CI from a clean clone, 2c32f60 (RTL of 38bd36d) |
-| mutants: 26 of 30 over all modules, 14 of 20 in control | met with the extra bench: 27 of 30 and 20 of 20 (whole run). The design's own bench alone, in the release run: 25 of 30 (**missed at a release**) and 18 of 20 (2 others proved equivalent) | release build, 38bd36d (whole run; release run) |
-| coverage of lines and branches at least 90 % | 100 % and 99.49 % | release build, 38bd36d (coverage) |
-| no control output unknown after reset (four-state) | passes | reset_x, release build, 38bd36d |
-| final netlist equal to the RTL | equivalence (16,011 registers) and the RTL match pass; 7 of 51,164 compare points rest on random cycles | release build, 38bd36d |
-| detailed routing within two hours and about 40 GB | time met: 4,767 s at 14 threads; memory **missed**: 47.7 GB peak | release build, 38bd36d |
-| CI within 20 minutes | met: 10.4 minutes (625 s) at the default of every core (15 threads) on an otherwise idle machine | CI from a clean clone with an empty HOME, e0e34f3 (the release record on 38bd36d; runs/ci.rst) |
+| pin sides, macro orientation, signal layers M2 to M7, power on M7 to M9 | floorplan check passes on the final database | release 1.1 build, with the release commit's check |
+| SLVT at most 28 % of cells | 1.66 % (2,309 of 139,084) | shares check, release 1.1 build |
+| full scan, 16 chains balanced to one flop | 16,001 scan flops on 16 chains traced in the final database, 1,000 and 1,001 long; the final netlist passes the shift simulation through all 16 | floorplan check and scan shift, release 1.1 build |
+| at least 85 % of flops behind clock gates | 93.78 % (15,015 of 16,011) | shares check on the final database, release 1.1 build |
+| one flop on the 512-bit bus, flops at mid-width | 513 of 513 bits through exactly one flop | bus check, release 1.1 build |
+| clock-pin slew 60 ps at TT, port registers within 44.5 ps of the mean | **missed** by the own check: 64.5 ps at one pin; sign-off's clocks check not judged: the whole run had not ended when this was written | release 1.1 build (own clock check; sign-off) |
+| static IR drop at most 3 % | met: VDD 2.12 %, VSS 2.14 % at 80.6 mW | release 1.1 build |
+| slew 0.32 ns, capacitance, port buffers | met: electrical passes 13 of 13 items | release 1.1 build |
+| routing clean, DRC, LVS | LVS passes; routing and DRC not judged: the whole run had not ended when this was written | release 1.1 build |
+| LANES = 3, 4, 5 at 128/L and 64/L lane cycles per exact (within 0.05) and update (within 1), and the workload at 51.0 M pairs/s | pass, bit exact: exact 42.667 / 31.996 / 25.599 (slope over 480 exacts), update 21.334 / 16.000 / 12.800; workload 52.52 / 51.06 / 51.09 M pairs/s, static channel 51.14 / 62.44 / 51.11 | lane check, working tree of 2c2c5a6 (runs/lanes5_rate.rst) |
+| mutants: 26 of 30 over all modules, 14 of 20 in control | whole run not judged: the whole run had not ended when this was written; the bench of 2c2c5a6 in a sign-off run of coverage and mutants alone (-j 2): 26 of 30 (3 proved equivalent) and 20 of 20, the own bench alone 24 of 30 (**missed at a release**) and 17 of 20 | release 1.1 build (whole run; release run) |
+| coverage of lines and branches at least 90 % | pass (3 of 3 items); lines 100 %, branches 99.5 % by the own bench in the coverage run | release 1.1 build (coverage) |
+| no control output unknown after reset (four-state) | passes | reset_x, release 1.1 build |
+| final netlist equal to the RTL | equiv passes 6 of 6 and rtl 7 of 7 against the release commit's RTL | release 1.1 build, against the release commit's RTL |
+| detailed routing within two hours and about 40 GB | **missed**: 9,285 s at 14 threads with simulations sharing the machine in its first pass, 47.7 GB peak | release 1.1 build |
+| CI within 20 minutes | met: 10.4 minutes (625 s) at the default of every core (15 threads) on an otherwise idle machine, before the lane check grew | CI from a clean clone with an empty HOME, e0e34f3 (runs/ci.rst) |
 
 The cell ceiling and the die area are the specification's limits. Timing
 through the SRAMs rests on the typical-only view of fakeram7_64x256 with a
@@ -149,8 +156,8 @@ committed under `views/`, and sign-off compares them with the built ones.
 
 Detailed routing runs at 14 threads (`ROUTE_THREADS`), the other stages
 at `THREADS` (8 unless given, outside CI); a rebuild repeats a run's
-figures only at the same counts. The release build's detailed routing peaked at
-47.7 GB (48.8 GB resident) on a 47 GiB machine with a 16 GB swap file that
+figures only at the same counts. The release 1.1 build's detailed routing peaked at
+47.7 GB (48.9 GB resident) on a 47 GiB machine with a 16 GB swap file that
 is not part of the project; a machine of this kind without swap may not
 hold it.
 
