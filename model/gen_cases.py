@@ -468,9 +468,33 @@ def case_workload_static(rng, lanes):
     return [case]
 
 
+BURSTS = 48
+BURST_NP = 16
+BURST_CPP = {3: 32, 4: 24, 5: 19}   # a budget of about 96 x NP: up to 8 exacts, then 8 updates
+
+
+def case_burst(rng, lanes):
+    # A symbol is one burst, offered once every earlier result has left. With distances far
+    # above and below theta, the bursts hold from none to eight exacts in any order, so that the
+    # last contexts of a burst finish alone and in every step of the others' drains.
+    case = Case("burst", lanes, config(pairs_per_symbol=BURST_NP, cycles_per_pair=BURST_CPP[lanes],
+                                       theta_init=400))
+    centre = h = ArChannel(rng).matrix()
+    for n in range(BURSTS):
+        size = rng.randint(4, 14)
+        share = rng.choice((0.5, 0.8, 1.0))
+        for p in range(size):
+            target = rng.uniform(1500, 3000) if rng.random() < share else rng.uniform(5, 60)
+            h = step_to_distance(rng, h, target, centre)
+            case.pair(h, sym_start=p == 0)
+    assert case.stream.stats.symbols == BURSTS
+    return [case]
+
+
 # New cases go at the end, because a case's random stream follows from its place in the list.
 CASES = [case_workload, case_ready, case_reset, case_steady, case_directed, case_subint,
-         case_protocol, case_rate, case_stall, case_lone, case_discard, case_workload_static]
+         case_protocol, case_rate, case_stall, case_lone, case_discard, case_workload_static,
+         case_burst]
 
 
 def main():

@@ -275,7 +275,8 @@ module qrd_bench (
   localparam int SRC_GAPS   = 2;          // random idle cycles between beats
   localparam int SRC_STEADY = 3;          // pair n no earlier than its carrier-rate slot
   localparam int SRC_LONE   = 4;          // a pair only once every earlier result has left
-  localparam int LONE_REST  = 20;         // idle cycles before a lone pair
+  localparam int SRC_BURST  = 5;          // a symbol back to back, once every earlier result has left
+  localparam int LONE_REST  = 20;         // idle cycles before a lone pair or a burst
 
   int     src_mode;
   int     src_gap_pct;
@@ -350,7 +351,7 @@ module qrd_bench (
       offer = src_mode != SRC_STOP && next < src_limit;
       if (offer && src_mode == SRC_GAPS) offer = $urandom_range(99) >= src_gap_pct;
       if (offer && src_mode == SRC_STEADY && next % 9 == 0) offer = cycle >= steady_due(next / 9);
-      if (offer && src_mode == SRC_LONE && next % 9 == 0) begin
+      if (offer && next % 9 == 0 && (src_mode == SRC_LONE || (src_mode == SRC_BURST && in_beats[next][129]))) begin
         if (sets_done != tlast_taken) lone_after = cycle + LONE_REST;
         offer = sets_done == tlast_taken && cycle >= lone_after;
       end
@@ -736,9 +737,9 @@ module qrd_bench (
     kind = info[4] == info[14] ? "exact" : "update";
     $display("rate: LANES %0d, all %s, %0.3f cycles per pair, expected %0.3f", lanes, kind, measured, expected);
     $display("FIGURE lane_cycles_per_pair %0.3f", measured);
-    // An exact may add 0.05 cycles for turning over contexts (specification, Backlog under a
-    // steady source).
-    allowance = info[4] == info[14] ? 0.05 : 1.0;
+    // Turning over contexts costs an exact at most 0.05 cycles at LANES = 5 and nothing at 3 and 4
+    // (specification, Working-buffer slot rule); there 0.01 is left for the fit alone.
+    allowance = info[4] != info[14] ? 1.0 : lanes == 5 ? 0.05 : 0.01;
     if (measured > expected + allowance || measured < expected - allowance)
       fail($sformatf("%0.3f cycles per %s, expected %0.3f within %0.2f", measured, kind, expected, allowance));
   endtask
@@ -1110,6 +1111,22 @@ module qrd_bench (
              checked[1], expected[1]);
   endtask
 
+  // Symbols of 4 to 14 pairs, each back to back from an idle engine, after a core reset. A burst
+  // holds up to eight exacts, so its last contexts run alone while the others drain; the engine
+  // must still end every burst, which the stall watch holds it to.
+  task automatic test_burst();
+    to_mid_cycle();
+    core_reset_assert();
+    quiet_until_beat = IN_MAX;
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.3);
+    core_reset_release();
+    repeat (20) @(posedge clk);
+    quiet_until_beat = 0;
+    $display("core reset with the engine idle, then bursts");
+    run_case("burst", SRC_BURST, 0, SINK_READY, 0);
+  endtask
+
   // Decisions depend on the pair sequence alone: the case flooded, then with gaps after a core
   // reset while idle, which must also bring back the INIT thresholds for the same results
   task automatic test_subint();
@@ -1342,8 +1359,12 @@ module qrd_bench (
       "apb":         test_apb();
       "bus":         test_bus();
       "stall":       test_stall();
-      "lone":        test_lone();
+      "lone": begin
+        test_lone();
+        test_burst();
+      end
       "discard":     test_discard();
+      "burst":       run_case(case_name, SRC_BURST, 0, SINK_READY, 0);
       "rate": begin
         run_case(case_name, SRC_FLOOD, 0, SINK_READY, 0);
         rate_check();
