@@ -319,7 +319,8 @@ $(RESULTS)/5_3_eco.odb: $(RESULTS)/5_3_eco_shift.odb
 # final stage's report names its input.
 FINAL_IN ?= $(RESULTS)/5_route.odb
 export FINAL_IN
-FINAL_INPUTS := $(FINAL_IN) scripts/final.tcl scripts/extract.tcl scripts/grid.tcl $(SCRIPT_LIB)
+FINAL_INPUTS := $(FINAL_IN) scripts/final.tcl scripts/extract.tcl scripts/grid.tcl scripts/hold_paths.tcl scripts/check_clocks.tcl \
+	constraints/func.sdc constraints/shift.sdc $(SCRIPT_LIB)
 $(STAMPS)/final.hash: FORCE $(FINAL_INPUTS)
 	$(call stamp,$(FINAL_INPUTS),)
 

@@ -140,6 +140,7 @@ foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
 }
 
 # CLOCKS
+set pins_over {}
 foreach name $clock_names {
   set clock [sta::find_clock $name]
   if {$clock eq "NULL"} {
@@ -173,6 +174,10 @@ foreach name $clock_names {
         set slew_pin [get_full_name $pin]
       }
       dict set flop_pins [get_full_name $pin] $latency
+      if {$slew > $slew_limit} {
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend pins_over [list $name [[$iterm getInst] getName] [[$iterm getMTerm] getName] [format %.1f $slew]]
+      }
     }
   }
   figure ${name}_flops [llength $flop_latency] %d
@@ -315,6 +320,14 @@ dict for {name value} $figures {
 }
 close $report
 puts "wrote $reports/clocks.txt"
+# The final stage's clock ECO reads every flop clock pin over the limit from this list.
+if {[info exists ::env(CLOCKS_PINS_OVER)]} {
+  set list [open $::env(CLOCKS_PINS_OVER) w]
+  foreach entry $pins_over {
+    puts $list $entry
+  }
+  close $list
+}
 dict for {name value} $figures {
   puts [format "%-36s %s" $name $value]
 }

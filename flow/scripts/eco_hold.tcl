@@ -28,6 +28,19 @@ read_corner_libraries
 set_flow_dont_use
 set_parasitics
 set ::clock_tree_built 1
+# Nets that repair makes or splits get the placement estimate; every other net keeps its extracted
+# wires. The SPEF names its own hierarchy divider; flat instance names here contain "/".
+proc read_parasitics {spef} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  sta::set_path_divider /
+}
+estimate_parasitics -placement
+read_parasitics $spef
+# The SDC takes its reference register from the latencies that it sees, so it follows the SPEF,
+# which is read again for the SDC's set_load.
 read_constraints $::env(FLOW_DIR)/constraints/$mode.sdc
 if {$mode eq "shift"} {
   # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which would
@@ -35,14 +48,7 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 set_propagated_clock [all_clocks]
-# Nets that repair makes or splits get the placement estimate; every other net keeps its extracted
-# wires. The SPEF names its own hierarchy divider; flat instance names here contain "/".
-estimate_parasitics -placement
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-sta::set_path_divider /
+read_parasitics $spef
 set report [open $reports/eco_$mode.txt w]
 report_slack $report ${mode}_routed
 puts $report "hold_endpoints_fast_routed [llength [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]"

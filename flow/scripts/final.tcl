@@ -18,6 +18,83 @@ pdngen
 global_connect
 check_supplies
 
+# CLOCK-PIN SLEW ECO BY THRESHOLD SWAP
+# The own clock check estimates clock wires as M5 and holds every flop clock pin to 60 ps at SS.
+# On the release 1.1 build one leaf net read 64.5 ps there, a BUFx12f driving 12 sequencer flops.
+# The check runs in a session of its own with the limit 5 ps lower and lists the pins over it. The
+# driver of each such pin's net moves to its SLVT twin, with the same footprint and pins, or where
+# it is SLVT already, the first LVT buffer or inverter ahead of it does; the check then runs again.
+# Clock latencies change, so this comes ahead of the setup and hold ECOs.
+file mkdir $results/clock_eco
+proc net_of_pin {inst_name mterm} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $mterm]] eq "NULL"} {
+    flow_fail "clock ECO: no pin $mterm on $inst_name"
+  }
+  return [$iterm getNet]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+set clock_swaps [dict create]
+set clock_input $::env(FINAL_IN)
+for {set round 1} {$round <= 3} {incr round} {
+  set pins_over $results/clock_eco/pins_over_$round.txt
+  file delete -force $pins_over
+  set saved_reports $::env(REPORTS)
+  array set ::env [list CLOCKS_DB $clock_input CLOCKS_MAX_SLEW_PS 55 CLOCKS_PINS_OVER $pins_over REPORTS $results/clock_eco]
+  catch {exec openroad -exit -no_init -threads 4 $::env(FLOW_DIR)/scripts/check_clocks.tcl >& $::env(LOGS)/6_clock_eco_$round.log}
+  set ::env(REPORTS) $saved_reports
+  foreach name {CLOCKS_DB CLOCKS_MAX_SLEW_PS CLOCKS_PINS_OVER} {
+    unset ::env($name)
+  }
+  if {![file exists $pins_over]} {
+    flow_fail "clock ECO: the clock check wrote no pin list ($::env(LOGS)/6_clock_eco_$round.log)"
+  }
+  set file [open $pins_over]
+  set entries [split [string trim [read $file]] "\n"]
+  close $file
+  set count 0
+  set worst 0.0
+  foreach entry $entries {
+    if {$entry eq ""} continue
+    lassign $entry clock inst_name mterm slew
+    set worst [expr {max($worst, $slew)}]
+    set net [net_of_pin $inst_name $mterm]
+    while {$net ne "NULL"} {
+      set inst [driver_of $net]
+      if {$inst eq "" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+      set twin [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
+      if {[string match *_L [[$inst getMaster] getName]] && $twin ne "NULL"} {
+        if {![dict exists $clock_swaps $inst]} {
+          dict set clock_swaps $inst [$inst getMaster]
+          $inst swapMaster $twin
+          incr count
+        }
+        break
+      }
+      set net [input_net $inst]
+    }
+  }
+  lappend clock_rounds [format "clock_eco_round %d pins_over_55ps %d worst_ps %.1f swapped %d" $round [llength [lsearch -all -not $entries ""]] $worst $count]
+  if {!$count} break
+  set clock_input $results/6_clock_eco.odb
+  write_db $clock_input
+}
+
 # SETUP ECO BY THRESHOLD SWAP
 # An SLVT cell has its LVT twin's footprint and pins, so a swap leaves every route in place. The
 # routed wires are extracted as sign-off extracts them (OpenRCX with the platform's rules and the cut
@@ -29,16 +106,32 @@ check_supplies
 extract_routed $::env(FINAL_IN) $results/6_eco.spef $results/6_eco_extract.tcl $::env(LOGS)/6_eco_extract.log 1
 set report [open $reports/eco.txt w]
 puts $report "final_input [file tail $::env(FINAL_IN)]"
+foreach line $clock_rounds {
+  puts $report $line
+}
+puts $report "clock_eco_drivers_swapped_to_slvt [dict size $clock_swaps]"
 read_corner_libraries
+# The SPEF names its own hierarchy divider; flat instance names here contain "/".
+proc read_parasitics {spef} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  sta::set_path_divider /
+}
+# The SDC takes the register nearest the mean clock arrival as the reference of its port delays,
+# from the latencies that it sees, so the SPEF is read first. The release 1.1 build read the SDC
+# ahead of the SPEF; its reference then came from unextracted wires, and this stage read +2.2 ps
+# of hold at FF on the bus inputs where sign-off read -4.9 ps. A set_load after the SPEF is timed
+# wrongly until the SPEF is read again.
 set ::clock_tree_built 1
+read_parasitics $results/6_eco.spef
 read_constraints $::env(FLOW_DIR)/constraints/func.sdc
 set_propagated_clock [all_clocks]
-# The SPEF names its own hierarchy divider; flat instance names here contain "/".
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $results/6_eco.spef] 1]
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/6_eco.spef
+read_parasitics $results/6_eco.spef
+foreach chosen [lsort [array names ::clock_arrival::chosen]] {
+  puts $report "reference_pin [split $chosen ,]"
 }
-sta::set_path_divider /
 report_slack $report routed
 
 proc swappable {inst {hold_buffers 0}} {
@@ -240,20 +333,102 @@ foreach {corner process} {slow SS fast FF} {
     read_liberty -corner $corner [lindex [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_RVT_${process}_nldm_*]] 0]
   }
 }
-# Run route3's worst hold path at FF read +0.1 ps here and +0.09 ps at sign-off; paths within 2 ps
-# of a miss are slowed too.
-set hold_margin 2
+# Sign-off times hold in both modes at SS, TT and FF, one corner at a time. Each round writes the
+# database, and two sessions of their own (hold_paths.tcl) list the paths within the margin of a
+# miss in function and in shift mode at the three corners, on this stage's extraction; those paths
+# and this session's own at FF are slowed. Paths within 3 ps of a miss are taken, as sign-off's
+# extraction parts from this one by a few picoseconds.
+set hold_margin 3
+proc mode_hold_paths {database spef margin} {
+  set lists {}
+  set commands {}
+  foreach mode {func shift} {
+    set list $::env(RESULTS)/6_hold_$mode.txt
+    file delete -force $list
+    lappend lists $mode $list
+    set free [expr {$mode eq "shift" ? "scan_en" : ""}]
+    lappend commands "HOLD_FREE_PORTS=$free HOLD_DB=$database HOLD_SPEF=$spef HOLD_SDC=$::env(FLOW_DIR)/constraints/$mode.sdc HOLD_MARGIN_PS=$margin\
+      HOLD_LIST=$list openroad -exit -no_init -threads 4 $::env(FLOW_DIR)/scripts/hold_paths.tcl > $::env(LOGS)/6_hold_$mode.log 2>&1 &"
+  }
+  exec bash -c "[join $commands "\n"]\nwait"
+  set found [dict create]
+  foreach {mode list} $lists {
+    if {![file exists $list]} {
+      flow_fail "hold ECO: no $mode path list ($::env(LOGS)/6_hold_$mode.log)"
+    }
+    set file [open $list]
+    foreach line [split [string trim [read $file]] "\n"] {
+      switch [lindex $line 0] {
+        worst {
+          dict set found worst $mode [lindex $line 1] [lindex $line 2]
+        }
+        path {
+          dict lappend found paths [lrange $line 4 end]
+          dict incr found ends
+        }
+        default {
+          close $file
+          flow_fail "hold ECO: unparsed line in $list: $line"
+        }
+      }
+    }
+    close $file
+  }
+  return $found
+}
+# Named instances that are LVT and swappable move to the twin of the given flavour, as in swap_paths.
+proc swap_named {paths flavour swaps_name marks_name} {
+  upvar $swaps_name swaps $marks_name marks
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set count 0
+  foreach names $paths {
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        flow_fail "hold ECO: no instance $name"
+      }
+      if {[dict exists $swaps $inst] || [dict exists $marks $inst] || ![swappable $inst 1]} continue
+      set twin [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _$flavour]]
+      if {$twin eq "NULL"} continue
+      dict set swaps $inst [$inst getMaster]
+      $inst swapMaster $twin
+      incr count
+    }
+  }
+  return $count
+}
+proc mode_worst {found} {
+  set words {}
+  foreach mode {func shift} {
+    foreach corner {SS TT FF} {
+      lappend words [format "%s_%s %.1f" $mode $corner [dict get $found worst $mode $corner]]
+    }
+  }
+  return [join $words " "]
+}
 set setup_before [misses max slow]
 set slowed [dict create]
 set blocked [dict create]
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
+  write_db $results/6_hold_eco.odb
+  set found [mode_hold_paths $results/6_hold_eco.odb $results/6_eco.spef $hold_margin]
   set ends [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
   set count [swap_paths $ends R 1 slowed blocked]
+  if {[dict exists $found paths]} {
+    incr count [swap_named [dict get $found paths] R slowed blocked]
+  }
   set restored [take_back [misses max slow] $setup_before slowed blocked]
-  puts $report [format "hold_eco_round %d failing_endpoints %d swapped %d taken_back %d hold_fast_ps %.1f" $round \
-    [llength $ends] $count $restored [worst_slack -min -corner fast]]
+  puts $report [format "hold_eco_round %d failing_endpoints %d mode_endpoints %d swapped %d taken_back %d hold_fast_ps %.1f" $round \
+    [llength $ends] [expr {[dict exists $found ends] ? [dict get $found ends] : 0}] $count $restored [worst_slack -min -corner fast]]
+  puts $report "hold_eco_round $round modes_before_ps [mode_worst $found]"
   if {!$count} break
 }
+if {$count} {
+  write_db $results/6_hold_eco.odb
+  set found [mode_hold_paths $results/6_hold_eco.odb $results/6_eco.spef $hold_margin]
+}
+puts $report "hold_modes_final_ps [mode_worst $found]"
 puts $report "eco_cells_swapped_to_rvt [dict size $slowed]"
 report_slack $report eco
 close $report
