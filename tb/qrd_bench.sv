@@ -1111,10 +1111,8 @@ module qrd_bench (
              checked[1], expected[1]);
   endtask
 
-  // Symbols of 4 to 14 pairs, each back to back from an idle engine, after a core reset. A burst
-  // holds up to eight exacts, so its last contexts run alone while the others drain; the engine
-  // must still end every burst, which the stall watch holds it to.
-  task automatic test_burst();
+  // Core reset while idle, with the source held off until the caller lets it go
+  task automatic idle_core_reset();
     to_mid_cycle();
     core_reset_assert();
     quiet_until_beat = IN_MAX;
@@ -1122,6 +1120,13 @@ module qrd_bench (
     #(period_ns * 0.3);
     core_reset_release();
     repeat (20) @(posedge clk);
+  endtask
+
+  // Symbols of 4 to 14 pairs, each back to back from an idle engine, after a core reset. A burst
+  // holds up to eight exacts, so its last contexts run alone while the others drain; the engine
+  // must still end every burst, which the stall watch holds it to.
+  task automatic test_burst();
+    idle_core_reset();
     quiet_until_beat = 0;
     $display("core reset with the engine idle, then bursts");
     run_case("burst", SRC_BURST, 0, SINK_READY, 0);
@@ -1131,13 +1136,7 @@ module qrd_bench (
   // reset while idle, which must also bring back the INIT thresholds for the same results
   task automatic test_subint();
     run_case(case_name, SRC_FLOOD, 0, SINK_READY, 0);
-    to_mid_cycle();
-    core_reset_assert();
-    quiet_until_beat = IN_MAX;
-    repeat (8) @(posedge clk);
-    #(period_ns * 0.3);
-    core_reset_release();
-    repeat (20) @(posedge clk);
+    idle_core_reset();
     reg_expect(A_THETA, 0, "THETA after a core reset");
     $display("core reset with the engine idle, the case again with gaps");
     quiet_until_beat = 0;

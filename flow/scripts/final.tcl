@@ -187,21 +187,27 @@ proc take_back {misses before swaps_name marks_name} {
 }
 # LVT cells on the given paths move to the twin of the given flavour, unless swapped or marked
 # already; each swap is kept with its earlier master in the caller's swap table.
-proc swap_paths {ends flavour hold_buffers swaps_name marks_name} {
+proc swap_insts {insts flavour hold_buffers swaps_name marks_name} {
   upvar $swaps_name swaps $marks_name marks
   set db [ord::get_db]
   set count 0
-  foreach end $ends {
-    foreach inst [path_insts $end] {
-      if {[dict exists $swaps $inst] || [dict exists $marks $inst] || ![swappable $inst $hold_buffers]} continue
-      set twin [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _$flavour]]
-      if {$twin eq "NULL"} continue
-      dict set swaps $inst [$inst getMaster]
-      $inst swapMaster $twin
-      incr count
-    }
+  foreach inst $insts {
+    if {[dict exists $swaps $inst] || [dict exists $marks $inst] || ![swappable $inst $hold_buffers]} continue
+    set twin [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _$flavour]]
+    if {$twin eq "NULL"} continue
+    dict set swaps $inst [$inst getMaster]
+    $inst swapMaster $twin
+    incr count
   }
   return $count
+}
+proc swap_paths {ends flavour hold_buffers swaps_name marks_name} {
+  upvar $swaps_name swaps $marks_name marks
+  set insts {}
+  foreach end $ends {
+    lappend insts {*}[path_insts $end]
+  }
+  return [swap_insts $insts $flavour $hold_buffers swaps marks]
 }
 # Sign-off's extraction and this one part by some picoseconds: on run route3 sign-off read -8.6 ps
 # and -0.0 ps on two endpoints that met here, and -75.2 ps where this stage read -49.1 ps. Paths
@@ -376,27 +382,21 @@ proc mode_hold_paths {database spef margin} {
   }
   return $found
 }
-# Named instances that are LVT and swappable move to the twin of the given flavour, as in swap_paths.
+# Instances named in the mode lists, hold buffers included, as swap_paths takes them.
 proc swap_named {paths flavour swaps_name marks_name} {
   upvar $swaps_name swaps $marks_name marks
-  set db [ord::get_db]
   set block [ord::get_db_block]
-  set count 0
+  set insts {}
   foreach names $paths {
     foreach name $names {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
         flow_fail "hold ECO: no instance $name"
       }
-      if {[dict exists $swaps $inst] || [dict exists $marks $inst] || ![swappable $inst 1]} continue
-      set twin [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _$flavour]]
-      if {$twin eq "NULL"} continue
-      dict set swaps $inst [$inst getMaster]
-      $inst swapMaster $twin
-      incr count
+      lappend insts $inst
     }
   }
-  return $count
+  return [swap_insts $insts $flavour 1 swaps marks]
 }
 proc mode_worst {found} {
   set words {}
