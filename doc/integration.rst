@@ -514,8 +514,8 @@ From the release 1.1 build (layout of commit 3138ab1):
   machine of this kind without swap may not hold the rebuild
   (runs/closure_runtime.rst).
 - The hold ECO (``make -C flow eco``) has never finished its detailed
-  routing on this block and is not part of ``make signoff``; hold is met
-  without it.
+  routing on this block and is not part of ``make signoff``. The final
+  stage mends hold by swapping cells to RVT, which needs no new routing.
 - The flow's own timing finds no parasitics for two clock nets that the
   tree stage cloned (STA-1650 on route9's clone_1_u_sequencer/u_pair_gate/u_icg
   and clonenet_1_u_sequencer/pair_clk); sign-off extracts the layout

@@ -271,3 +271,14 @@ reports; a dash means the stage was not reached.
      - -4.9 (sign-off, FF, function)
      - router 0 violations
      - release_1_1.rst
+   * - release 1.2 build
+     - 50b333e through detailed routing, 0fffe3f after
+     - 3
+     - detailed routing, unfinished at the record (4,601 violations before its fourth pass)
+     - -
+     - -
+     - 0.0 (global route, SS)
+     - 0.0 (global route)
+     - +5.6 (global route, FF)
+     - -
+     - release_1_2.rst

@@ -41,24 +41,35 @@ LANES = 5 logic, which is the same logic at LANES = 3 by an equivalence
 proof, and the checks and sign-off runs read the release commit's files on
 that layout. The whole sign-off run (`signoff run -j 8 --record`) on that layout had passed lock, rebuilt, design, size, placement, structure, grid, macros, bench, coverage, equiv, crossings, lvs, power, electrical, parasitics, corners, gatesim, ir and rtl, and **failed slack** on hold at the bus inputs (-4.9 ps at FF), when this was written; its other checks and the release run had not ended, so `runs/signoff.csv` is still release 1.0's record.
 
+The release 1.1 build's folder was lost with the machine before any ECO
+could run on it. Commit ead6c08 mends the final stage: it reads the SDC
+after the SPEF, so that the port budgets' reference register comes from
+extracted latencies as in sign-off, judges hold in both modes at SS, TT
+and FF, and moves clock buffers whose flop pins read over 55 ps in the own
+clock check's estimate to SLVT. The layout is being built again with it
+(runs/release_1_2.rst). When this was written that build was in detailed
+routing, so no figure below comes from it, and the mended stage has run
+only on a stand-in of the global-route database.
+
 **The block is not signed off.** What stays open:
 
 - Size: 139,084 placed cells against the ceiling of 102,000 and the
   requested 51,000. LANES = 3 is the smallest lane count accepted
   (`signoff/pending`).
-- The own clock check fails at one pin: clock-pin slew 64.5 ps at TT
-  against 60 on a sequencer leaf net (`signoff/pending`).
-- Hold at the bus inputs: -4.9 ps at FF on fft_in_data[246] to its bus-stage flop, 11 endpoints in function and 18 in shift mode (`signoff/pending`).
-- Clocks, DRC, routing, mutants, the SDC checks and the record of the whole run, and the whole release run, were not finished when this was written.
-- Mutants at a release: the design's own bench alone catches 24 of 30
-  against 26.
+- The own clock check fails at one pin on the release 1.1 build:
+  clock-pin slew 64.5 ps at SS, on the check's M5 estimate of the clock
+  wires, against 60 on a sequencer leaf net (`signoff/pending`).
+- Hold at the bus inputs on the release 1.1 build: -4.9 ps at FF on fft_in_data[246] to its bus-stage flop, 11 endpoints in function and 18 in shift mode (`signoff/pending`).
+- Clocks, DRC, routing, mutants, the SDC checks and the record of the whole run on the release 1.1 build, and the whole release run, were not finished when it was lost.
+- Mutants at a release: the design's own bench alone catches 25 of 30
+  against 26 (commit ed318f7, runs/release_1_2.rst).
 - Detailed routing took 9,285 s and peaked at 47.7 GB (48.9 GB
   resident), against aims of two hours and about 40 GB. Simulations
   shared the machine during its first pass. A machine of this kind
   without swap may not hold the rebuild.
 - The hold ECO (`make -C flow eco`) has never finished its detailed
-  routing on this block and is not part of `make signoff`. Hold is met
-  without it.
+  routing on this block and is not part of `make signoff`. The final
+  stage mends hold by swapping cells to RVT, which needs no new routing.
 - The flow's own timing in the final stage has no parasitics on two
   clock nets that the tree stage cloned (STA-1650). Sign-off extracts the
   layout itself.
@@ -87,12 +98,12 @@ run's record is `runs/signoff.csv`.
 | full scan, 16 chains balanced to one flop | 16,001 scan flops on 16 chains traced in the final database, 1,000 and 1,001 long; the final netlist passes the shift simulation through all 16 | floorplan check and scan shift, release 1.1 build |
 | at least 85 % of flops behind clock gates | 93.78 % (15,015 of 16,011) | shares check on the final database, release 1.1 build |
 | one flop on the 512-bit bus, flops at mid-width | 513 of 513 bits through exactly one flop | bus check, release 1.1 build |
-| clock-pin slew 60 ps at TT, port registers within 44.5 ps of the mean | **missed** by the own check: 64.5 ps at one pin; sign-off's clocks check not judged: the whole run had not ended when this was written | release 1.1 build (own clock check; sign-off) |
+| clock-pin slew 60 ps at TT, port registers within 44.5 ps of the mean | **missed** by the own check (SS, M5 estimate): 64.5 ps at one pin; sign-off's clocks check not judged: the whole run had not ended when this was written | release 1.1 build (own clock check; sign-off) |
 | static IR drop at most 3 % | met: VDD 2.12 %, VSS 2.14 % at 80.6 mW | release 1.1 build |
 | slew 0.32 ns, capacitance, port buffers | met: electrical passes 13 of 13 items | release 1.1 build |
 | routing clean, DRC, LVS | LVS passes; routing and DRC not judged: the whole run had not ended when this was written | release 1.1 build |
 | LANES = 3, 4, 5 at 128/L and 64/L lane cycles per exact (within 0.05) and update (within 1), and the workload at 51.0 M pairs/s | pass, bit exact: exact 42.667 / 31.996 / 25.599 (slope over 480 exacts), update 21.334 / 16.000 / 12.800; workload 52.52 / 51.06 / 51.09 M pairs/s, static channel 51.14 / 62.44 / 51.11 | lane check, working tree of 2c2c5a6 (runs/lanes5_rate.rst) |
-| mutants: 26 of 30 over all modules, 14 of 20 in control | whole run not judged: the whole run had not ended when this was written; the bench of 2c2c5a6 in a sign-off run of coverage and mutants alone (-j 2): 26 of 30 (3 proved equivalent) and 20 of 20, the own bench alone 24 of 30 (**missed at a release**) and 17 of 20 | release 1.1 build (whole run; release run) |
+| mutants: 26 of 30 over all modules, 14 of 20 in control | pass (2 of 2 items); the own bench alone 25 of 30 (**missed at a release**) and 17 of 20; coverage lines 100 %, branches 99.5 % | `signoff run --only lock,design,coverage,mutants -j 1` on the bench of ead6c08 (runs/release_1_2.rst) |
 | coverage of lines and branches at least 90 % | pass (3 of 3 items); lines 100 %, branches 99.5 % by the own bench in the coverage run | release 1.1 build (coverage) |
 | no control output unknown after reset (four-state) | passes | reset_x, release 1.1 build |
 | final netlist equal to the RTL | equiv passes 6 of 6 and rtl 7 of 7 against the release commit's RTL | release 1.1 build, against the release commit's RTL |
