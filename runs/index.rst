@@ -274,11 +274,11 @@ reports; a dash means the stage was not reached.
    * - release 1.2 build
      - 50b333e through detailed routing, 0fffe3f after
      - 3
-     - detailed routing, unfinished at the record (4,601 violations before its fourth pass)
+     - detailed routing, 0 violations; final stage not run at the record
      - -
      - -
      - 0.0 (global route, SS)
      - 0.0 (global route)
      - +5.6 (global route, FF)
-     - -
+     - router 0 violations
      - release_1_2.rst

@@ -137,12 +137,13 @@ at FF on its own estimate, with a free legalization after the locked one
 left cells illegal. The detailed router's first pass took 42.5 minutes
 (40,317 violations after it) and the second 59.9 minutes (6,267), at a
 peak of 47,718.61 MB, on an otherwise idle machine but for the mutants run
-above (one thread).
+above (one thread). The later passes left 4,601, 156, 13, 7, 7 and 7
+violations and the last 0, and the stage wrote 5_route.odb after 11,319 s.
+The final stage had just started when this record was written.
 
-Detailed routing had not ended when this record was written, so the
-final stage, GDS, own checks, views and sign-off of this build have not
-run. Stopping the session ends the router, and the build resumes from its
-stamps on the same build folder, or from synthesis on a new one.
+The final stage, GDS, own checks, views and sign-off of this build have
+not run to an end. The build resumes from its stamps at the final stage on
+the same build folder, or from synthesis on a new one.
 
 CI steps
 --------
@@ -163,5 +164,5 @@ Still open
   register is not yet measured on one.
 - Size: 139,084 placed cells on the release 1.1 build against 102,000.
 - Mutants at a release: 25 of 30 against 26.
-- Detailed routing: its first two passes took 102 minutes and peaked at
-  47.7 GB, against aims of two hours for the whole and about 40 GB.
+- Detailed routing took 11,319 s and peaked at 47.7 GB, against aims of
+  two hours and about 40 GB.

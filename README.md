@@ -47,9 +47,10 @@ after the SPEF, so that the port budgets' reference register comes from
 extracted latencies as in sign-off, judges hold in both modes at SS, TT
 and FF, and moves clock buffers whose flop pins read over 55 ps in the own
 clock check's estimate to SLVT. The layout is being built again with it
-(runs/release_1_2.rst). When this was written that build was in detailed
-routing, so no figure below comes from it, and the mended stage has run
-only on a stand-in of the global-route database.
+(runs/release_1_2.rst). When this was written that build had finished
+detailed routing with no violation and had not run the final stage, so no
+figure below comes from it, and the mended stage has run only on a
+stand-in of the global-route database.
 
 **The block is not signed off.** What stays open:
 
