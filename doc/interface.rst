@@ -288,9 +288,9 @@ Registers
 The APB slave works on pclk with a 12-bit byte address. Accesses must be
 word aligned; paddr[1:0] other than 0 completes with apb_pslverr. Every
 access waits for the core domain and takes a few pclk cycles (6 with clk
-at 0.889 ns, at most 10 when a core reset asserts during the access or
-ended less than three pclk cycles before it); apb_pready ends it, with
-apb_prdata for a read.
+at 0.889 ns, at most 10 when a core reset asserts during the access, or
+when rst_n or presetn rose less than three pclk cycles before it);
+apb_pready ends it, with apb_prdata for a read.
 
 .. list-table::
    :header-rows: 1
