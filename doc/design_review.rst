@@ -79,7 +79,9 @@ closed on hold figures hold for route9 and release 1.0 only.
        steady source.
      - bench run steady, static then fast-changing channel, per-pair
        delay against the specification's bound
-     - closed: bench run steady passes with the bound asserted
+     - closed: bench run steady passes with the bound asserted, 200
+       cycles for both channels at LANES = 3, within the specification's
+       bound
    * - R5
      - Freezing the lanes whenever the output ready is low lost a quarter
        of the lane time with ready low on 25 % of cycles (38.4 M pairs/s).

@@ -587,10 +587,18 @@ LANES = 5.
   burst builds a backlog of 204 (32 - 24.53) / 24.53 = 62 pairs, which the
   input buffer holds, so the source is never held off.
 
-The bench checks that no pair of a changing channel is delayed by more
-than max(D, 0) + 200 cycles, the 200 covering the latency from the last beat
-to dispatch, and no pair of a static channel by more than 200 cycles. D is
+This count is optimistic where the exacts end: the updates that follow
+hold no exact context, are dispatched at most two at a time, and their
+operations wait at the lanes behind the exact steps still in flight, so
+the source pairs around the change from exacts to updates wait longer
+than D. No pair of a changing channel is delayed by more
+than max(D, 0) + 300 cycles, the 300 covering the latency from the last
+beat to dispatch and the exact steps still in flight when the updates
+begin, and no pair of a static channel by more than 200 cycles. D is
 negative at LANES = 3 and 5, where no pair is held off.
+
+The bench's steady run, at the design's LANES = 3, holds both channels to
+200 cycles.
 
 Flow control and stall
 ----------------------

@@ -17,8 +17,11 @@ SEED = 1638
 DESIGN_LANES = 3
 
 DELAY_MARGIN = 200
-# The delay peaks at pair 615 and has recovered by 900. The static symbol starts while the
-# threshold of pair 1023 is still being computed, and must not wait for it.
+# The steady case holds its changing channel to max(D, 0) + DELAY_MARGIN and its static channel
+# to DELAY_MARGIN, 200 cycles for both at the design's LANES = 3. Built at LANES = 4 the design
+# delays the changing channel by up to 3,064 cycles, at pair 683, over D + 200, and the static
+# symbol's first pair by 167. The static symbol starts while the threshold of pair 1023 is still
+# being computed, and must not wait for it.
 STEADY_FAST_PAIRS = 1024
 
 
@@ -248,7 +251,7 @@ def case_steady(rng, lanes):
     h_static = ArChannel(rng).matrix()
 
     # The changing symbol comes first, so that it starts with empty buffers as
-    # the bound assumes; its backlog has gone before the static symbol starts.
+    # the bound assumes; at LANES = 3 and 5 its backlog has gone before the static symbol starts.
     for n in range(STEADY_FAST_PAIRS):
         case.pair(independent_channel(rng), sym_start=n == 0)
     for n in range(1638):

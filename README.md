@@ -65,6 +65,13 @@ design's own bench catches 25 of 30 against the release bar of 85 %.
   d9d531b, and is left as built.
 - Mutants at a release: the design's own bench alone catches 25 of 30
   against 26 (runs/release_1_2.rst).
+- Steady source: the committed steady run is at LANES = 3 alone. Its
+  case holds a changing channel to max(D, 0) + 200 cycles, not the
+  specification's max(D, 0) + 300, and the bench gives the static
+  channel, which comes second, the changing channel's bound; at LANES = 3
+  both are 200. Built at LANES = 4 the design meets the specification's
+  bound (3,064 cycles against 3,134), and the run fails on the case's
+  3,034 (runs/steady_lanes.rst).
 - Detailed routing took 11,319 s and peaked at 47.7 GB (48.9 GB
   resident), against aims of two hours and about 40 GB. A machine of
   this kind without swap may not hold the rebuild.
