@@ -38,6 +38,15 @@ build/ci/flow gives each stage's time.
 Measured
 --------
 
+From a clean clone of commit 424a748 (documents and the case generator's
+comments changed since cd93ac4; the cases are unchanged) with an empty
+HOME, at the default budget of every core on an otherwise idle machine,
+CI passed all 12 steps in 1,216 s (20.3 minutes), 16 s over the aim:
+model 12 s, cases 14 s, bench 60 s, coverage 80 s, mutants 281 s,
+stall_gate 240 s, reset_x 14 s, lanes 394 s, the size and chain
+self-tests 2 s and 1 s, and the flow with ``signoff run --early`` 118 s
+after the last of them.
+
 From a clean clone of commit cd93ac4 (the release 1.2 build's views; the
 later commits change documents only) with an empty HOME, at the default
 budget of every core on an otherwise idle machine, CI passed all 12 steps

@@ -117,7 +117,7 @@ are in `runs/signoff.csv`.
 | no control output unknown after reset (four-state) | passes | reset_x, release 1.2 build |
 | final netlist equal to the RTL | equiv passes 6 of 6 and rtl 7 of 7 | release 1.2 build |
 | detailed routing within two hours and about 40 GB | **missed**: 11,319 s at 14 threads, 47.7 GB peak | release 1.2 build |
-| CI within 20 minutes | **missed** by 57 s: 20.9 minutes (1,257 s) at the default of every core on an otherwise idle machine; the lane check (399 s) and the mutants (292 s) take most of it | CI from a clean clone with an empty HOME, cd93ac4 (runs/ci.rst) |
+| CI within 20 minutes | **missed** by 16 s: 20.3 minutes (1,216 s) at the default of every core on an otherwise idle machine; the lane check (394 s) and the mutants (281 s) take most of it | CI from a clean clone with an empty HOME, 424a748 (runs/ci.rst) |
 
 The cell ceiling and the die area are the specification's limits. Timing
 through the SRAMs rests on the typical-only view of fakeram7_64x256 with a
